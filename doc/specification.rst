@@ -295,7 +295,25 @@ Clock gates are ``frm_clock_gate`` instances at unit level: the in-flight tables
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as wide at 52% utilisation, counted as the standard cells of the scan netlist before placement (without taps and fill) plus the 24 macros, over the core area. The macros take 17,014 um2 (16 x 16.72 x 21.6 and 8 x 16.72 x 84). With about 7,000 um2 of cells the first estimate is a core of 176 x 264 um. The outline is fixed at RTL freeze from the measured netlist.
+The outline is a rectangle 1.5 times as tall as wide at 52% utilisation, counted as the standard cells of the scan netlist before placement (without taps and fill) plus the 24 macros, over the core area. The macros take 17,014 um2 (16 x 16.72 x 21.6 and 8 x 16.72 x 84). The outline was fixed at RTL freeze from the frozen scan netlist, whose standard cells take 12,654.4 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 194.940
+     - 292.680
+     - 57,055.0
+   * - die (core and a margin of two rows, 0.54 um, on every side)
+     - 196.020
+     - 293.760
+     - 57,583.8
+
+The core holds (12,654.4 + 17,014.3) / 57,055.0 = 52.0%, and the die is 1.499 times as tall as wide. The height is a whole number of 0.27 um rows and the width a whole number of 0.054 um sites.
 
 The two macro rows sit against the north (h2c) and south (c2h) edges, and the south row is the north row turned by 180 degrees. Each replay buffer sits next to its transmitter and each holding buffer next to its receiver, so the 512-bit read bus of each direction stays in its own half of the centre band. The macros keep R0 and MY only, because their pins lie on one vertical edge on M4, and each pair faces a shared channel of about 14 um that holds its interface registers and hold buffers. The host hop and cable hop logic sit at their edges on the centre line.
 
@@ -344,7 +362,12 @@ Sizes
 
 The first synthesis, at ``IN_FLIGHT_ENTRIES`` = 64, gave 93,915 cells, far above the estimate of about 48,000. Most of the difference lies in the 256-bit datapath registers (about 9,800 flops, each with its hold multiplexer) and the CRC trees (about 6,600 XOR and XNOR cells). The table was therefore set to 48 entries, the smallest accepted, which gave 89,793 cells (28,297 um2 with the macros). At 48 entries the window covers a round trip of 48 x 8 x 0.89 = 342 ns at 890 ps, and throughput is unchanged. Nothing was added or removed to move the count. The cell count stays under the specification's ceiling of 96,000.
 
-With 12,883 um2 of placed standard cells and 17,014 um2 of macros, 52% utilisation gives a core of about 197 x 296 um. The outline is fixed at RTL freeze.
+The outline that 52% utilisation gives from the frozen netlist is in the Floorplan section.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7444575 (``IN_FLIGHT_ENTRIES`` = 48, 88,733 synthesised cells). With it the outline, pins, macro placement, power grid and clock tree structure are frozen. A later RTL change needs a reason from a report, a review or a failing test.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -24,10 +24,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline on the row and site grids
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set height [expr {0.27 * round(sqrt($core_area * $aspect) / 0.27)}]
-set width [expr {0.054 * round($core_area / $height / 0.054)}]
+# outline fixed at rtl freeze: the frozen scan netlist's cells (12,654.4 um2) and macros (17,014.3 um2)
+# over the core give 52% utilisation, 1.5 times as tall as wide, on the row and site grids
+set width 194.940
+set height 292.680
 # the core sits two rows inside the die, so the outer rails keep their vias
 set margin 0.54
 initialize_floorplan -site $site -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \

@@ -19,7 +19,7 @@ endef
 
 stage_inputs = flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan macros pins pdn taps scan place flow-ci check-floorplan FORCE
+.PHONY: synth floorplan macros pins pdn taps scan place stitch cts grt route finish gds flow-ci check-floorplan FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -29,6 +29,12 @@ pdn: $(FLOW_DIR)/pdn.odb
 taps: $(FLOW_DIR)/taps.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/place.rpt $(FLOW_DIR)/placed.png
+stitch: $(FLOW_DIR)/stitched.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grouted.odb
+route: $(FLOW_DIR)/routed.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/synth.hash: FORCE
 	$(call content_hash,flow/synth.tcl $(RTL_FILES),$(CORE_PERIOD) $(RTL_FILES))
@@ -57,6 +63,24 @@ $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/taps.odb FORCE
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
 	$(call content_hash,flow/place.tcl $(stage_inputs) $<,$(FLOW_THREADS))
 
+$(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/placed.odb FORCE
+	$(call content_hash,flow/stitch.tcl $(stage_inputs) $<)
+
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/stitched.odb FORCE
+	$(call content_hash,flow/cts.tcl flow/corners.tcl $(stage_inputs) $<,$(FLOW_THREADS))
+
+$(FLOW_DIR)/grt.hash: $(FLOW_DIR)/cts.odb FORCE
+	$(call content_hash,flow/grt.tcl flow/corners.tcl $(stage_inputs) $<,$(FLOW_THREADS))
+
+$(FLOW_DIR)/drt.hash: $(FLOW_DIR)/grouted.odb FORCE
+	$(call content_hash,flow/drt.tcl flow/corners.tcl $(stage_inputs) $<,$(FLOW_THREADS))
+
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/routed.odb FORCE
+	$(call content_hash,flow/finish.tcl $(stage_inputs) $<)
+
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call content_hash,flow/gds.sh $(FLOW_DIR)/final.def)
+
 $(FLOW_DIR)/report.hash: $(FLOW_DIR)/placed.odb FORCE
 	$(call content_hash,flow/report.tcl $(stage_inputs) $<)
 
@@ -83,6 +107,24 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.hash
 	$(call openroad_run,flow/place.tcl,place)
+
+$(FLOW_DIR)/stitched.odb: $(FLOW_DIR)/stitch.hash
+	$(call openroad_run,flow/stitch.tcl,stitch)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	$(call openroad_run,flow/cts.tcl,cts)
+
+$(FLOW_DIR)/grouted.odb: $(FLOW_DIR)/grt.hash
+	$(call openroad_run,flow/grt.tcl,grt)
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/drt.hash
+	$(call openroad_run,flow/drt.tcl,drt)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
+	$(call openroad_run,flow/finish.tcl,finish)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
+	flow/gds.sh > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
 $(FLOW_DIR)/place.rpt: $(FLOW_DIR)/report.hash
 	$(call openroad_run,flow/report.tcl,report)

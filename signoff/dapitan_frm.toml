@@ -1,10 +1,13 @@
-include = "signoff/dapitan_frm.limits.toml"
+include = ["signoff/dapitan_frm.limits.toml", "signoff/bump_sources.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +55,38 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# AHB-Lite fields that the slave does not need: word accesses only, no burst or protection handling,
+# and no writable bit above bit 15 in any register
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register map has word registers with no writable bit above bit 15, and the slave answers every transfer type alike, so address bits 1 and 0, HBURST, HPROT, HTRANS bit 0 and the upper write data are not read"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.release_first_reg"]
+reason = "the asynchronous core reset enters the core domain's two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst.release_first_reg"]
+reason = "the asynchronous fabric reset enters the fabric domain's two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.fab_req_reg", "u_counters.core_ack_reg", "u_cdc.core_ready_reg"]
+reason = "request, acknowledge and core-ready levels of the four-phase handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.fab_addr[*]_reg", "u_regs.fab_wdata[*]_reg", "u_regs.fab_write_reg"]
+reason = "address, write data and direction are held from before the request rises until the acknowledge is seen, and the core domain takes them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.core_rdata[*]_reg", "u_counters.core_error_reg"]
+reason = "read data and the error flag are held from before the acknowledge rises until the request falls, and the fabric domain takes them only on the synchronised acknowledge"

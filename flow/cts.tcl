@@ -1,0 +1,193 @@
+source flow/settings.tcl
+source flow/corners.tcl
+
+load_stage_corners stitched
+unset_case_analysis [get_ports scan_en]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+
+set block [ord::get_db_block]
+
+# the SRAM clock pins leave core_clk while the tree is built, because the tree builder would give them a
+# macro tree of their own that arrives far from their interface registers
+set sram_pins {}
+foreach inst [macro_instances] {
+  set pin [$inst findITerm clk]
+  if {[[$pin getNet] getName] ne "core_clk"} {
+    error "[$inst getName] is not clocked by core_clk"
+  }
+  lappend sram_pins $pin
+  $pin disconnect
+}
+
+# tree from a root buffer at the die centre, so both port edges are the same distance from it
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach clock {core_clk fab_clk} {
+  set port_net [$block findNet $clock]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${clock}_root]
+  set root_net [odb::dbNet_create $block ${clock}_root]
+  $root_net setSigType CLOCK
+  foreach sink [$port_net getITerms] {
+    $sink disconnect
+    $sink connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation $centre_x $centre_y
+  $root setPlacementStatus PLACED
+}
+detailed_placement
+foreach clock {core_clk fab_clk} {
+  [$block findInst ${clock}_root] setPlacementStatus FIRM
+}
+
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# each SRAM clock pin joins the nearest leaf of the register tree
+proc leaf_nets {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set registers 0
+    foreach sink [$net getITerms] {
+      if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves [list $net {*}[$inst getLocation]]
+    }
+  }
+  return $leaves
+}
+set leaves [leaf_nets $block]
+if {![llength $leaves]} {
+  error "no leaf of the register tree found"
+}
+foreach pin $sram_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "sram clock %s on %s, %.1f um" [[$pin getInst] getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+detailed_placement
+
+# constraints again with the tree built: propagated clocks, and port budgets from the mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# the tree builder drives the clock gates from a tree of their own that ends far ahead of the register
+# leaves, so each gated branch is delayed at the gate's clock pin until its registers reach the mean
+# arrival of the ungated ones
+proc tree_sinks {net registers_name gates_name} {
+  upvar $registers_name registers
+  upvar $gates_name gates
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend registers [get_pins [$inst getName]/CLK]
+    } elseif {[string match ICG* $master]} {
+      lappend gates $inst
+    } elseif {[string match BUF* $master]} {
+      # the tree builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        tree_sinks $output registers gates
+      }
+    }
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+foreach clock {core_clk fab_clk} {
+  set registers {}
+  set gates {}
+  tree_sinks [$block findNet ${clock}_root] registers gates
+  set target [mean_arrival $registers]
+  set gated [dict create]
+  foreach gate $gates {
+    set gate_registers {}
+    set inner_gates {}
+    tree_sinks [[$gate findITerm GCLK] getNet] gate_registers inner_gates
+    dict set gated $gate $gate_registers
+  }
+  puts [format "%s: %d ungated registers at %.1f ps, %d clock gates" $clock [llength $registers] $target [llength $gates]]
+  for {set round 0} {$round < 20} {incr round} {
+    set inserted 0
+    dict for {gate gate_registers} $gated {
+      if {![llength $gate_registers]} continue
+      set lag [expr {$target - [mean_arrival $gate_registers]}]
+      if {$lag < 15.0} continue
+      lassign [$gate getLocation] x y
+      set name [$gate getName]_delay
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name $name -net_name $name
+      incr inserted
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+    report_worst_slack -max
+  }
+  dict for {gate gate_registers} $gated {
+    if {![llength $gate_registers]} continue
+    puts [format "  %s: %d registers at %.1f ps" [$gate getName] [llength $gate_registers] [mean_arrival $gate_registers]]
+  }
+}
+foreach pin $sram_pins {
+  set inst_name [[$pin getInst] getName]
+  puts [format "sram clock %s at %.1f ps" $inst_name [get_property [get_pins $inst_name/clk] arrival_max_rise]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# setup in lvt first, then slvt for what lvt can't close; hold with the delay cells freed
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,clone
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+repair_timing -setup
+set_dont_use *_ASAP7_75t_SL
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+
+global_connect
+save_stage cts

@@ -1,0 +1,46 @@
+source flow/settings.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+load_stage_corners cts
+unset_case_analysis [get_ports scan_en]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $flow_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# the placement estimate was optimistic on the long select and bus nets, so setup is repaired again
+# on the global routes, then hold that the sizing moved
+repair_design
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,clone
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+repair_timing -setup
+set_dont_use *_ASAP7_75t_SL
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+global_connect
+save_stage grouted

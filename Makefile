@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dapitan_frm.toml
 JOBS ?= 8
 
-.PHONY: all model reference bench function early check-floorplan reset-check ci signoff
+.PHONY: all model reference bench function early check-floorplan reset-check ci signoff signoff-run own-checks check-vt check-clock-tree scan-shift
 
 all: place
 
@@ -28,3 +28,24 @@ early: place
 	signoff run $(CONFIG) --early build/flow/placed.odb --out build/signoff/early -j $(JOBS)
 
 ci: reference reset-check function flow-ci early
+
+# whole sign-off from a clean checkout: the flow to GDS and the views, the signoff command, then the
+# project's own checks; -k runs every check even after one fails
+signoff:
+	$(MAKE) gds views
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run:
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+
+own-checks: check-floorplan check-vt check-clock-tree scan-shift reset-check
+
+check-vt: $(FLOW_DIR)/final.odb
+	$(OPENROAD) -no_splash -exit scripts/check_vt.tcl
+
+# with the parasitics that the signoff run extracted, where it has run
+check-clock-tree: $(FLOW_DIR)/final.odb
+	SPEF_DIR=$(wildcard build/signoff/full/parasitics) $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl
+
+scan-shift: $(FLOW_DIR)/final.odb
+	scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt build/scan_shift

@@ -19,7 +19,7 @@ endef
 
 stage_inputs = flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan macros pins pdn taps scan place stitch cts grt route finish gds flow-ci check-floorplan FORCE
+.PHONY: synth floorplan macros pins pdn taps scan place stitch cts grt route finish gds views flow-ci check-floorplan FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -64,7 +64,7 @@ $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
 	$(call content_hash,flow/place.tcl $(stage_inputs) $<,$(FLOW_THREADS))
 
 $(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/placed.odb FORCE
-	$(call content_hash,flow/stitch.tcl $(stage_inputs) $<)
+	$(call content_hash,flow/stitch.tcl $(stage_inputs) $(RTL_FILES) $<)
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/stitched.odb FORCE
 	$(call content_hash,flow/cts.tcl flow/corners.tcl $(stage_inputs) $<,$(FLOW_THREADS))
@@ -143,5 +143,31 @@ flow-ci: place
 	@cat $(FLOW_DIR)/checks.rpt
 	$(call openroad_run,scripts/check_floorplan.tcl,check_floorplan)
 	@cat $(FLOW_DIR)/check_floorplan.rpt
+
+view_corners = ss tt ff
+view_modes = func shift
+view_libs = $(foreach corner,$(view_corners),$(FLOW_DIR)/views/dapitan_frm_$(corner).lib)
+view_sdcs = $(foreach mode,$(view_modes),$(FLOW_DIR)/views/dapitan_frm_$(mode).sdc)
+
+views: $(FLOW_DIR)/views/dapitan_frm.lef $(view_sdcs) $(view_libs)
+
+# views.tcl writes the SPEF and netlists ahead of the LEF, so the LEF stands for all of them
+$(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call content_hash,flow/views.tcl flow/settings.tcl $<)
+
+$(FLOW_DIR)/views/dapitan_frm.lef: $(FLOW_DIR)/views.hash
+	$(call openroad_run,flow/views.tcl,views)
+
+$(foreach mode,$(view_modes),$(FLOW_DIR)/views_$(mode).hash): $(FLOW_DIR)/views_%.hash: $(FLOW_DIR)/views/dapitan_frm.lef FORCE
+	$(call content_hash,flow/views_sdc.tcl flow/settings.tcl constraints/$*.sdc $(FLOW_DIR)/views.hash)
+
+$(foreach corner,$(view_corners),$(FLOW_DIR)/views_$(corner).hash): $(FLOW_DIR)/views_%.hash: $(FLOW_DIR)/views/dapitan_frm.lef FORCE
+	$(call content_hash,flow/views_lib.tcl flow/corners.tcl $(stage_inputs) $(FLOW_DIR)/views.hash,$*)
+
+$(view_sdcs): $(FLOW_DIR)/views/dapitan_frm_%.sdc: $(FLOW_DIR)/views_%.hash
+	VIEW_MODE=$* $(call openroad_run,flow/views_sdc.tcl,views_$*)
+
+$(view_libs): $(FLOW_DIR)/views/dapitan_frm_%.lib: $(FLOW_DIR)/views_%.hash
+	VIEW_CORNER=$* $(call openroad_run,flow/views_lib.tcl,views_$*)
 
 FORCE:

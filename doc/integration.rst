@@ -34,7 +34,28 @@ Timing views
 
 Each corner's timing view is written in a session with only that corner loaded and from an SDC without ``set_driving_cell``. With several corners loaded, the fast view takes the slow clock-to-output and hides hold misses at the chip level.
 
-Status of the hand-off
-----------------------
+Hand-off views
+--------------
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not built yet. They follow the first routed database, and the README lists what is closed and open.
+``make views`` writes the views from the final database into ``build/flow/views/``, and ``make gds`` the GDS into ``build/flow/final.gds``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``dapitan_frm.lef``
+     - abstract with the supply pins on M9, every layer from M1 to M9 obstructed over the die except the reserved M7 stripes, which are open over their full height
+   * - ``dapitan_frm_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models, one corner a session, from the func constraints without ``set_driving_cell`` and the extracted parasitics
+   * - ``dapitan_frm.spef``
+     - parasitics from the kit's single extraction rule set, so one file serves every corner
+   * - ``dapitan_frm.v``, ``dapitan_frm_pg.v``
+     - netlist without and with supply pins (taps and fill only in the second)
+   * - ``dapitan_frm_func.sdc``, ``dapitan_frm_shift.sdc``
+     - the constraints as the timer read them, with the port budgets resolved against the built clock tree
+   * - ``final.gds``
+     - the layout, with the fakeram macros as empty cells because the kit ships no layout for them
+
+The last reserved stripe at the east edge is clipped by the die to 0.29 um. The timing models keep only the worst clock-to-output of each arc, and their input hold values include the block's own clock insertion delay. The README lists what is closed and open.

@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 load_stage_corners grouted
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+detailed_route -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 
 save_stage routed

@@ -32,7 +32,7 @@ ci: reference reset-check function flow-ci early
 # whole sign-off from a clean checkout: the flow to GDS and the views, the signoff command, then the
 # project's own checks; -k runs every check even after one fails
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds picture views
 	$(MAKE) -k signoff-run own-checks
 
 signoff-run:

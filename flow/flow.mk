@@ -19,7 +19,7 @@ endef
 
 stage_inputs = flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan macros pins pdn taps scan place stitch cts grt route finish gds views flow-ci check-floorplan FORCE
+.PHONY: synth floorplan macros pins pdn taps scan place stitch cts grt route finish gds picture views flow-ci check-floorplan FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -35,6 +35,7 @@ grt: $(FLOW_DIR)/grouted.odb
 route: $(FLOW_DIR)/routed.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
+picture: $(FLOW_DIR)/final.png
 
 $(FLOW_DIR)/synth.hash: FORCE
 	$(call content_hash,flow/synth.tcl $(RTL_FILES),$(CORE_PERIOD) $(RTL_FILES))
@@ -125,6 +126,11 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
 	flow/gds.sh > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+PYTHON_EXE ?= python3
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $@
 
 $(FLOW_DIR)/place.rpt: $(FLOW_DIR)/report.hash
 	$(call openroad_run,flow/report.tcl,report)

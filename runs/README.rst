@@ -1,9 +1,10 @@
 Runs
 ====
 
-dapitan_frm is placed by the flow in flow/, driven by flow/flow.mk, with every database under build/flow/.
-Each run that decided something has a page here. Timing is at SS with 5% OCV and ideal clocks, and the
-overflow is that of a global route of the placed database on M2 to M7.
+dapitan_frm is built by the flow in flow/, driven by flow/flow.mk, with every database under build/flow/.
+Each run that decided something has a page here. Up to p05, timing is at SS with 5% OCV and ideal clocks, and the
+overflow is that of a global route of the placed database on M2 to M7. p06's figures come from the flow's own reports
+after global routing, with propagated clocks, SS for setup and the worst of SS, TT and FF for hold.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,14 @@ overflow is that of a global route of the placed database on M2 to M7.
      - 0
      - not routed
      - 12,895
+   * - p06
+     - global route with repair; detailed routing not converged
+     - +0.02 after global routing (placed +1.5)
+     - 0
+     - +8.6, worst of SS, TT and FF
+     - 0
+     - 20 to 25 router markers after 18 iterations
+     - 12,895 placed, before the tree
 
 The pages:
 
@@ -76,3 +85,4 @@ The pages:
 * placed_p04.png: the placed block of p04.
 * p05_final_commit.rst: the same flow on the landed RTL, and how far the global-route figure moves.
 * placed_p05.png: the placed block of p05.
+* p06_first_routed.rst: the frozen netlist through the clock tree, global routing and detailed routing.

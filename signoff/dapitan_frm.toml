@@ -1,5 +1,7 @@
 include = ["signoff/dapitan_frm.limits.toml", "signoff/bump_sources.toml"]
 design = "design.json"
+# about 100,000 cells and 24 macros can take the layout checks past their stock time-outs
+patience = 2
 
 [vars]
 flow = "build/flow"

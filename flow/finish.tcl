@@ -2,8 +2,9 @@ source flow/settings.tcl
 
 load_stage routed
 
-# fill after routing: the fillers carry only the rails, which the router already treats as fixed
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill after routing: the fillers carry only the rails, which the router already treats as fixed, and each
+# threshold flavour takes fillers of its own implant
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -66,6 +66,40 @@ closed setup (+0.2 ps) and hold (+10.0 ps). p07 was stopped at global routing, b
 memory beside p06's (p06's detailed routing peaked at 44 GB of the machine's 47), so the step is not in the flow
 yet.
 
+Detailed route
+--------------
+
+Detailed routing ran on 8 threads from the global routes, after 7 minutes of pin access. The first pass left 24,930 markers, most of them on
+M2 (end-of-line keep-out 7,263, short 2,256, spacing 601) and M3, where the cell pins and the densest global
+routes meet (M2 31.6%, M3 43.8% of their resources in global routing). The next passes brought them down quickly,
+and then slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers
+     - time
+   * - 0
+     - 24,930
+     - 36 min
+   * - 1
+     - 2,996
+     - 43 min
+   * - 2
+     - 1,945
+     - 21 min
+   * - 3
+     - 107
+     - 8 min
+   * - 4 to 34
+     - 64 down to 12 (spacing on M4 and M6)
+     - under 1 min, and up to 12 min for the passes over stubborn tiles
+
+The router's memory reached 44 GB of the machine's 47. The first three passes take most of the time and all of
+the memory, so a lower demand on M2 in global routing (a larger layer adjustment there, with room on M4 to M6 at 16
+to 22% use) is the first change for the next pass.
+
 Netlist names
 -------------
 

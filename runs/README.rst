@@ -66,12 +66,12 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - not routed
      - 12,895
    * - p06
-     - global route with repair; detailed routing not converged
+     - detailed route and GDS; sign-off run cut off
      - +0.02 after global routing (placed +1.5)
      - 0
      - +8.6, worst of SS, TT and FF
      - 0
-     - 20 to 25 router markers after 18 iterations
+     - 12 router markers after 64 passes
      - 12,895 placed, before the tree
 
 The pages:
@@ -86,3 +86,4 @@ The pages:
 * p05_final_commit.rst: the same flow on the landed RTL, and how far the global-route figure moves.
 * placed_p05.png: the placed block of p05.
 * p06_first_routed.rst: the frozen netlist through the clock tree, global routing and detailed routing.
+* routed_p06.png: the routed block of p06.

@@ -96,6 +96,10 @@ and then slowly:
      - 64 down to 12 (spacing on M4 and M6)
      - under 1 min, and up to 12 min for the passes over stubborn tiles
 
+The router ended at its limit of 64 passes, after 3 hours 36 minutes, with 12 spacing markers on M4 and M6. The
+finish stage filled and streamed the database. A whole ``signoff`` run was started on it, and the machine stopped
+before the run completed, so p06 has no sign-off figures.
+
 The router's memory reached 44 GB of the machine's 47. The first three passes take most of the time and all of
 the memory, so a lower demand on M2 in global routing (a larger layer adjustment there, with room on M4 to M6 at 16
 to 22% use) is the first change for the next pass.

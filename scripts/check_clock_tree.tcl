@@ -93,7 +93,9 @@ if {$spef ne "" && [file readable $spef]} {
   read_spef $spef
   figure parasitics $spef
 } else {
+  # clock nets are routed on M4 to M7, as the flow estimates them
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   figure parasitics placement_estimate
 }

@@ -172,6 +172,91 @@ foreach pin $sram_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# port registers
+# The tree balances all registers at once, so a port register can sit on a leaf far from the mean of
+# the port registers. Each one more than 20 ps off moves to the leaf within 25 um, under the same clock
+# gate or root, that brings it closest to that mean.
+proc branch_top {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *_root [[[$inst findITerm Y] getNet] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set port_registers [dict create]
+foreach port [get_ports {host_* cable_* irq status_*}] {
+  if {[string match *_tx_ready [get_full_name $port]]} continue
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set port_registers [$inst getName] $inst
+    }
+  }
+}
+set port_arrivals [dict map {name inst} $port_registers {get_property [get_pins $name/CLK] arrival_max_rise}]
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]
+puts [format "%d port registers at %.1f ps" [dict size $port_registers] $port_mean]
+
+set leaves {}
+foreach leaf [leaf_nets $block] {
+  lassign $leaf net x y
+  set arrivals {}
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  lappend leaves [list $net $x $y [branch_top $net] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+dict for {name inst} $port_registers {
+  set offset [expr {[dict get $port_arrivals $name] - $port_mean}]
+  if {abs($offset) <= 20.0} continue
+  set clock_pin [$inst findITerm CLK]
+  set top [branch_top [$clock_pin getNet]]
+  lassign [$inst getLocation] register_x register_y
+  set best ""
+  set best_offset $offset
+  foreach leaf $leaves {
+    lassign $leaf net x y leaf_top arrival
+    if {$leaf_top ne $top || abs($x - $register_x) + abs($y - $register_y) > 25 * $dbu} continue
+    if {abs($arrival - $port_mean) < abs($best_offset)} {
+      set best $net
+      set best_offset [expr {$arrival - $port_mean}]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "port register %s at %+.1f ps, no closer leaf" $name $offset]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved
+  puts [format "port register %s from %+.1f to about %+.1f ps on %s" $name $offset $best_offset [$best getName]]
+}
+puts "$moved port registers moved"
+estimate_parasitics -placement
+set port_arrivals [dict map {name inst} $port_registers {get_property [get_pins $name/CLK] arrival_max_rise}]
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]
+set worst [tcl::mathfunc::max {*}[lmap arrival [dict values $port_arrivals] {expr {abs($arrival - $port_mean)}}]]
+puts [format "port registers at %.1f ps, worst %.1f ps from the mean" $port_mean $worst]
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

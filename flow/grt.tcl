@@ -8,7 +8,11 @@ unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 and M3 carry the cell pins, and detailed routing spent most of p06's 3.6 hours on them at a flat 0.25
+# (M2 32%, M3 44% used, M4 to M6 16 to 22%), so the global routes are pushed up from them
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 

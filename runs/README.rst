@@ -3,7 +3,7 @@ Runs
 
 dapitan_frm is built by the flow in flow/, driven by flow/flow.mk, with every database under build/flow/.
 Each run that decided something has a page here. Up to p05, timing is at SS with 5% OCV and ideal clocks, and the
-overflow is that of a global route of the placed database on M2 to M7. p06's figures come from the flow's own reports
+overflow is that of a global route of the placed database on M2 to M7. p06's and p08's figures come from the flow's own reports
 after global routing, with propagated clocks, SS for setup and the worst of SS, TT and FF for hold.
 
 .. list-table::
@@ -73,6 +73,14 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0
      - 12 router markers after 64 passes
      - 12,895 placed, before the tree
+   * - p08
+     - detailed route under way (32 markers after 10 passes)
+     - -1.86 after global routing (placed +1.5)
+     - -8.2
+     - +9.2, worst of SS, TT and FF
+     - 0
+     - not finished
+     - 12,895 placed, before the tree
 
 The pages:
 
@@ -87,3 +95,4 @@ The pages:
 * placed_p05.png: the placed block of p05.
 * p06_first_routed.rst: the frozen netlist through the clock tree, global routing and detailed routing.
 * routed_p06.png: the routed block of p06.
+* p08_port_registers_and_routing.rst: port registers placed on the clock tree, and lighter M2 and M3 for detailed routing.

@@ -26,15 +26,15 @@ The picture shows the placed design of run p05: the h2c macro row on the north e
 | utilisation | 52% | 52.4% | run p05 |
 | early constraint check | pass | PARTIAL, every judged item passes | `signoff --early` on the placed database |
 | outline | 1.5 times as tall as wide, 52% | core 194.94 x 292.68 um, die 196.02 x 293.76 um (57,583.8 um2), 52.0%, aspect 1.499 | fixed at freeze |
-| setup WNS at SS after the tree | | +0.1 ps, TNS 0, placement parasitics | run p06 |
-| setup WNS at SS after global routing and repair | | +0.02 ps, TNS 0, global-route parasitics | run p06 |
-| hold WNS, worst of SS, TT and FF | | +8.6 ps after global routing (4,248 hold buffers in all) | run p06 |
-| global-route overflow after the tree | 0 | 0, 25.5% of the M2 to M7 resources used | run p06 |
-| port registers within 30 ps of their mean | 30 ps at every corner | 57.1 ps at SS, 68 of 2,071 over | `make check-clock-tree` on p06's clock tree database |
+| setup WNS at SS after the tree | | -0.04 ps (one endpoint), placement parasitics | run p08 |
+| setup WNS at SS after global routing and repair | | -1.86 ps, TNS -8.2 ps, global-route parasitics | run p08 |
+| hold WNS, worst of SS, TT and FF | | +9.2 ps after global routing (4,274 hold buffers in all) | run p08 |
+| global-route overflow after the tree | 0 | 0, 28.0% of the M2 to M7 resources used | run p08 |
+| port registers within 30 ps of their mean | 30 ps at every corner | 18.1 ps at SS, 16.9 ps at TT, placement parasitics | `make check-clock-tree` on p08's clock tree database |
 | scan chains | 15 core, 1 fabric, each in one domain | 15 x 824 or 825 and 1 x 74 flops, every chain shifts in simulation | stitch stage and scan-shift simulation of the stitched netlist |
-| routed timing, power, IR, DRC, LVS | sign-off | not measured: detailed routing of p06 had not converged | |
+| routed timing, power, IR, DRC, LVS | sign-off | not measured: detailed routing of p08 had not ended when this commit was made | |
 
-The bench, coverage, mutant and gate-level figures come from `signoff` runs on commit 7444575. Runs p05 and p06 are records under runs/: p05 is the placement that `.ci/run` made from an empty build folder on commit 7444575, and p06 the pass from the frozen netlist with the fixed outline (its placement equals p05's), made by the flow scripts of commit 915defb.
+The bench, coverage, mutant and gate-level figures come from `signoff` runs on commit 7444575. A run of `.ci/run` as of commit 98c2dd8, from a fresh clone with an empty HOME, passed with the same bench, coverage and mutant results. Runs p05, p06 and p08 are records under runs/: p05 is the placement that `.ci/run` made from an empty build folder on commit 7444575, p06 the first pass from the frozen netlist with the fixed outline, and p08 the pass made from an empty build folder by the flow scripts of commit b09dabc (its placement equals p05's).
 
 ## Status
 
@@ -46,13 +46,15 @@ Closed:
 * RTL of every unit at full size, with the 24 macros behind wrappers, frozen.
 * Self-checking testbench (12 runs) and a flit-level reference model that agrees with it on the directed cases in tests/cases/.
 * Murphi message and cycle models of the protocol (`make model`, outside CI).
-* Constraints for `func` and `shift`, and flow scripts for every stage from synthesis to GDS and the hand-off views. Run p06 has passed placement, scan stitching, the clock tree and global routing with repair (setup +0.02 ps, hold +8.6 ps, no overflow).
-* The project's own checks, each seen to fail on a bad input: floorplan and scan targets, SLVT share, port-register skew and insertion delay, scan-shift simulation and the four-state reset check. The scan-shift simulation has passed on the stitched netlist of p06, and the clock-tree check has run on p06's clock tree database (it fails, below).
+* Constraints for `func` and `shift`, and flow scripts for every stage from synthesis to GDS and the hand-off views. p06 was routed, filled and streamed (12 router markers left after 64 passes). p08 has passed placement, scan stitching, the clock tree with the port registers on the tree, and global routing with repair (setup -1.86 ps, hold +9.2 ps, no overflow).
+* The project's own checks, each seen to fail on a bad input: floorplan and scan targets, SLVT share, port-register skew and insertion delay, scan-shift simulation and the four-state reset check. The scan-shift simulation has passed on the stitched netlist, and the clock-tree check passes on p08's clock tree database (18.1 ps at SS).
 
 Open:
 
-* Detailed routing of the first pass (p06) had not converged when this commit was made: about 20 spacing markers on M4 to M6 remained after 18 iterations. With no routed database, the whole `signoff` run, GDS, the hand-off views and the routed figures are not measured, and nothing is signed off. signoff/pending lists every check that a whole run cannot pass today.
-* The port registers lie up to 57 ps from their mean clock arrival after the tree (68 of 2,071 over 30 ps, run p06). A step that moves the outliers to nearby leaves took a trial to 18 ps, but is not in the flow yet.
+* No whole `signoff` run has completed on a routed database, so routed timing, power, IR drop, DRC and LVS are not measured and nothing is signed off. p06's run was cut off with its machine. signoff/pending lists every check that a whole run is expected to fail, with its latest figure.
+* Detailed routing is the longest stage: 2 hours for pin access and the first three passes of p08 at 8 threads and 42 GB, and more than 1 hour for the passes that followed, after about 2 hours of synthesis, placement, clock tree and global routing. The whole pass does not fit in a working session with a sign-off run after it.
+* Setup after global routing and repair is 1.86 ps short at SS (TNS -8.2 ps, run p08). The routed and extracted figure is not measured yet.
+* CI took 48 minutes on the last landing against an aim of 20. The signoff function checks now run beside the flow, which saves their 8 minutes. Most of the rest is the timing-driven global placement (29 minutes at 8 threads in p08), which CI runs as the flow does.
 * The cell count is nearly twice the estimate of 48,000, which is listed in the specification (Sizes).
 * The cycle model does not model the NOP slot that the specification now takes for a change after read-ahead (dapitan_frm protocol model, case 2).
 
@@ -68,6 +70,6 @@ The test command, as CI runs it, is:
 
 It runs `make ci`: the reference-model check, a four-state Icarus simulation in which no control output is unknown after reset (`make reset-check`), `signoff` on lock, design, bench, coverage and mutants, the flow from synthesis to global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies, floorplan and scan targets), and `signoff --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the whole `signoff` command into build/signoff/full, and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`). It takes about four hours on 8 threads and runs outside CI. Other targets: `make model` (protocol models), `make synth`, `make place`, `make route`, `make gds`, `make views`, `make bench`.
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the whole `signoff` command into build/signoff/full, and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`). It takes about six hours on 8 threads, most of them in detailed routing, and runs outside CI. Other targets: `make model` (protocol models), `make synth`, `make place`, `make route`, `make gds`, `make views`, `make bench`.
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep flow results between checkouts. A stage reruns when the content of its inputs changes.

@@ -74,12 +74,12 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 12 router markers after 64 passes
      - 12,895 placed, before the tree
    * - p08
-     - detailed route under way (32 markers after 10 passes)
+     - detailed route (12 markers after 40 passes)
      - -1.86 after global routing (placed +1.5)
      - -8.2
      - +9.2, worst of SS, TT and FF
      - 0
-     - not finished
+     - 12 router markers after 40 passes
      - 12,895 placed, before the tree
 
 The pages:

@@ -131,13 +131,22 @@ After pass 0 most markers were on M2 (end-of-line keep-out 5,496, short 1,274) a
    Metal Spacing       82     19    354      0     22      0     16      0     29
    eolKeepOut           0    528     64      0     46      0      6      0      0
 
-The router was still in its clean-up passes (32 markers after pass 10) when this record was committed, with its
-limit at 40 passes. Passes on the stubborn tiles took 5 to 14 minutes each, as in p06. The first change for the
-next pass is to reach the router with fewer pin-access markers on M2, where pass 0 spent most of its time.
+The router ended at its limit of 40 passes with 12 markers, 3 hours 47 minutes after pin access began, and saved the routed database. All 12 are M4 spacing markers between an
+SRAM and the first read-data pin of its neighbour in the same row, for example:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_c2h_rxbuf.u_ram_4.u_macro net:u_c2h_rxbuf.u_ram_5.rdata\[0\]
+   	bbox = (164.7360, 22.1760) - (164.7600, 22.2240) on Layer M4
+
+They lie where two SRAMs of a row meet, so they point to the macro spacing or the pin access there rather than
+to congestion, and more passes are unlikely to clear them. The markers fell from 36 after pass 7 to 20 after pass 19 and 12 after pass 26. Passes on the stubborn tiles took 3 to 15 minutes each. The first passes are still the long ones: the next pass should reach the router with fewer pin-access markers on
+M2, where pass 0 spent most of its time.
 
 Not run
 -------
 
 Finish, GDS, the hand-off views, the whole ``signoff`` run and the own checks on the final database were not
-run, because detailed routing had not ended. The scan-shift simulation ran only on p06's stitched netlist, and
+run, because detailed routing ended too late in the working session. The scan-shift simulation ran only on p06's stitched netlist, and
 the clock-tree check only on p08's clock tree database with placement parasitics.

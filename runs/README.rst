@@ -95,4 +95,5 @@ The pages:
 * placed_p05.png: the placed block of p05.
 * p06_first_routed.rst: the frozen netlist through the clock tree, global routing and detailed routing.
 * routed_p06.png: the routed block of p06.
+* routed_p08.png: the routed and filled block of p08.
 * p08_port_registers_and_routing.rst: port registers placed on the clock tree, and lighter M2 and M3 for detailed routing.

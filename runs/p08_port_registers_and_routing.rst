@@ -147,6 +147,7 @@ M2, where pass 0 spent most of its time.
 Not run
 -------
 
-Finish, GDS, the hand-off views, the whole ``signoff`` run and the own checks on the final database were not
-run, because detailed routing ended too late in the working session. The scan-shift simulation ran only on p06's stitched netlist, and
+The finish stage filled the routed database and streamed it to GDS in 3 minutes (routed_p08.png). The hand-off
+views, the whole ``signoff`` run and the own checks on the final database were not run, because detailed routing
+ended too late in the working session. The scan-shift simulation ran only on p06's stitched netlist, and
 the clock-tree check only on p08's clock tree database with placement parasitics.

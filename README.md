@@ -32,7 +32,7 @@ The picture shows the placed design of run p05: the h2c macro row on the north e
 | global-route overflow after the tree | 0 | 0, 28.0% of the M2 to M7 resources used | run p08 |
 | port registers within 30 ps of their mean | 30 ps at every corner | 18.1 ps at SS, 16.9 ps at TT, placement parasitics | `make check-clock-tree` on p08's clock tree database |
 | scan chains | 15 core, 1 fabric, each in one domain | 15 x 824 or 825 and 1 x 74 flops, every chain shifts in simulation | stitch stage and scan-shift simulation of the stitched netlist |
-| routed timing, power, IR, DRC, LVS | sign-off | not measured: detailed routing of p08 ended with 12 router markers after 40 passes, too late in the working session for finish, GDS and sign-off | |
+| routed timing, power, IR, DRC, LVS | sign-off | not measured: detailed routing of p08 ended with 12 router markers after 40 passes, too late in the working session for a sign-off run on its filled database and GDS | |
 
 The bench, coverage, mutant and gate-level figures come from `signoff` runs on commit 7444575. A run of `.ci/run` as of commit 98c2dd8, from a fresh clone with an empty HOME, passed with the same bench, coverage and mutant results. Runs p05, p06 and p08 are records under runs/: p05 is the placement that `.ci/run` made from an empty build folder on commit 7444575, p06 the first pass from the frozen netlist with the fixed outline, and p08 the pass made from an empty build folder by the flow scripts of commit b09dabc (its placement equals p05's).
 

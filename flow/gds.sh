@@ -13,6 +13,7 @@ cp "$platform/lef/asap7_tech_1x_201209.lef" "$flow_dir/klayout_tech.lef"
   --lef-files "$flow_dir/klayout_tech.lef" \
     "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
     "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+    "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
     "$platform/lef/fakeram7_128x64.lef" \
     "$platform/lef/fakeram_256x128.lef" \
   --reference-dir "$flow_dir"
@@ -21,7 +22,7 @@ cp "$platform/lef/asap7_tech_1x_201209.lef" "$flow_dir/klayout_tech.lef"
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd design_name=dapitan_frm \
   -rd in_def="$flow_dir/final.def" \
-  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds" \
   -rd seal_file="" \
   -rd out_file="$flow_dir/final.gds" \
   -rd tech_file="$flow_dir/klayout.lyt" \

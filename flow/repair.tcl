@@ -1,8 +1,17 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/rvt.tcl
 
 set ::clock_tree_built 1
-load_stage_corners routed
+read_corner_views
+foreach corner {ss tt ff} {
+  foreach lib [rvt_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $flow_dir/routed.odb
+read_lef -library $rvt_lef
+read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
 
@@ -66,14 +75,16 @@ proc flavour_free {master} {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# slvt swaps first: the two flavours share every pin shape, so the routing stands as it is
+# slvt swaps first: the two flavours share every pin shape, so the routing stands as it is. RVT serves only
+# the hold swaps below.
+lappend dont_use_cells *_ASAP7_75t_R
 set_dont_use $dont_use_cells
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap
 
-# what the swaps leave goes to sizing and buffering with lvt first, then slvt, then the hold that the sizing
-# moved, with the delay cells that the platform bars; no margins, because any change here sends the database
-# back through a detailed route whose first pass covers the whole die (40 GB at 4 threads on p08)
+# what the swaps leave goes to sizing and buffering with lvt first, then slvt; no margins, because any change
+# here sends the database back through a detailed route whose first pass covers the whole die (40 GB at 4
+# threads on p08)
 if {[sta::worst_slack -max] < 0} {
   set_dont_use *_ASAP7_75t_SL
   repair_design
@@ -82,11 +93,116 @@ if {[sta::worst_slack -max] < 0} {
   set_dont_use $dont_use_cells
   repair_timing -setup -sequence sizeup,swap,buffer
 }
-set_dont_use *_ASAP7_75t_SL
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $dont_use_cells
+
+# hold: a cell on each short path takes the next slower flavour (SLVT to LVT, LVT to RVT), which keeps every
+# pin shape, so no wire changes. Hold buffers would send the database back through a detailed route, which
+# on p09 rerouted the whole die. A swap stands where its endpoint gains and setup keeps its floor; the 3 ps
+# margin covers the spread between this extraction and sign-off's.
+proc slower_cell {master_name} {
+  if {[regsub {_ASAP7_75t_SL$} $master_name _ASAP7_75t_L slower] || [regsub {_ASAP7_75t_L$} $master_name _ASAP7_75t_R slower]} {
+    if {[[ord::get_db] findMaster $slower] ne "NULL" && [llength [get_lib_cells -quiet $slower]]} {
+      return $slower
+    }
+  }
+  return ""
+}
+
+set hold_margin 3.0
+set setup_floor [expr {min([sta::worst_slack -max], 3.0)}]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set hold_swaps {}
+set tried [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  # paths are read out before any swap, since a swap invalidates them
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set capture [get_full_name [get_cells -of_objects $endpoint]]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {$cell ne $capture} {
+        set drivers [linsert $drivers 0 $cell]
+      }
+    }
+    lappend short [list [get_full_name $endpoint] $drivers]
+  }
+
+  # drivers along each data path, the one nearest the endpoint first
+  set gained 0
+  foreach entry $short {
+    lassign $entry endpoint drivers
+    foreach name $drivers {
+      set slack [get_property [get_pins $endpoint] slack_min]
+      if {$slack >= $hold_margin} break
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set cell [get_cells $name]
+      set master_name [get_property [get_property $cell liberty_cell] name]
+      set slower [slower_cell $master_name]
+      if {$slower eq ""} continue
+      replace_cell $cell $slower
+      if {[get_property [get_pins $endpoint] slack_min] > $slack + 0.05
+          && [sta::worst_slack -max] >= $setup_floor
+          && [sta::max_slew_violation_count] <= $slew_violations
+          && [sta::max_capacitance_violation_count] <= $capacitance_violations} {
+        lappend hold_swaps [list $name $master_name $slower $endpoint]
+        incr gained
+      } else {
+        replace_cell $cell $master_name
+      }
+    }
+  }
+  puts [format "hold round %d: %d endpoints under %.1f ps, %d swaps" $round [llength $short] $hold_margin $gained]
+  if {!$gained} break
+}
+foreach swap $hold_swaps {
+  puts "hold swap $swap"
+}
+
+# slew: the driver of a pin over its limit takes the faster flavour, which also keeps the wires
+proc faster_cell {master_name} {
+  if {[regsub {_ASAP7_75t_L$} $master_name _ASAP7_75t_SL faster]} {
+    if {[[ord::get_db] findMaster $faster] ne "NULL" && [llength [get_lib_cells -quiet $faster]]} {
+      return $faster
+    }
+  }
+  return ""
+}
+set slew_report $flow_dir/repair_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set input [open $slew_report]
+set over {}
+foreach line [split [read $input] \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    lappend over $pin
+  }
+}
+close $input
+puts "slew: [llength $over] pins over the limit"
+set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+set slew_swaps {}
+foreach pin $over {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set master_name [get_property [get_property $cell liberty_cell] name]
+    set faster [faster_cell $master_name]
+    if {$faster eq ""} continue
+    set count [sta::max_slew_violation_count]
+    replace_cell $cell $faster
+    if {[sta::max_slew_violation_count] < $count && [sta::worst_slack -min] >= $hold_floor} {
+      lappend slew_swaps [list [get_full_name $cell] $master_name $faster $pin]
+    } else {
+      replace_cell $cell $master_name
+    }
+  }
+}
+foreach swap $slew_swaps {
+  puts "slew swap $swap"
+}
 
 # cells that the repair left alone are locked while the new and resized ones are legalised, so that only
 # those move

@@ -1,10 +1,11 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/rvt.tcl
 
 # one corner per session, because a model written with several corners loaded takes the slow clock to
 # output into the fast view
 set corner $::env(VIEW_CORNER)
-foreach lib [corner_libs $corner] {
+foreach lib [concat [corner_libs $corner] [rvt_libs $corner]] {
   read_liberty $lib
 }
 read_db $flow_dir/final.odb

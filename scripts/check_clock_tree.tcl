@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/rvt.tcl
 
 if {[info exists ::env(CHECK_DB)]} {
   set check_db $::env(CHECK_DB)
@@ -65,8 +66,7 @@ figure database $check_db
 
 # views of the corner
 # The SRAM Liberty has one view, which stands in at every corner.
-foreach lib $slow_libs {
-  set lib [string map [list _SS_ _[string toupper $corner]_] $lib]
+foreach lib [concat [lmap lib $slow_libs {string map [list _SS_ _[string toupper $corner]_] $lib}] [rvt_libs $corner]] {
   if {![file readable $lib] || [catch {read_liberty $lib}]} {
     finish "cannot read $lib"
   }

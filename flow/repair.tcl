@@ -79,19 +79,78 @@ set_wire_rc -clock -layer M5
 # the hold swaps below.
 lappend dont_use_cells *_ASAP7_75t_R
 set_dont_use $dont_use_cells
-global_route -start_incremental
 repair_timing -setup -sequence vt_swap
 
 # what the swaps leave goes to sizing and buffering with lvt first, then slvt; no margins, because any change
 # here sends the database back through a detailed route whose first pass covers the whole die (40 GB at 4
-# threads on p08)
+# threads on p08). The incremental global route is opened only here: it takes the wires off every net of a
+# cell that changes, a threshold swap included.
 if {[sta::worst_slack -max] < 0} {
+  global_route -start_incremental
   set_dont_use *_ASAP7_75t_SL
   repair_design
   repair_timing -setup -sequence sizeup,swap,buffer
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $dont_use_cells
   repair_timing -setup -sequence sizeup,swap,buffer
+
+  # cells that the repair left alone are locked while the new and resized ones are legalised, so that only
+  # those move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[flavour_free [lindex [dict get $cells_before $name] 0]] ne [flavour_free [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # every net whose pins changed or moved loses its wires and is routed again
+  lassign [snapshot] cells_after nets_after
+  set moved {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend moved $name
+      continue
+    }
+    set before [dict get $cells_before $name]
+    if {$before eq $state} continue
+    if {[lrange $before 1 end] eq [lrange $state 1 end] && [flavour_free [lindex $before 0]] eq [flavour_free [lindex $state 0]]} continue
+    lappend moved $name
+  }
+  set rerouted [dict create]
+  foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set rerouted $name 1
+    }
+  }
+  foreach name [dict keys $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+
+  if {[dict size $rerouted]} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route -output_drc $flow_dir/repair_drc.rpt -droute_end_iter 40 -verbose 1
+    extract_routed
+  }
 }
 
 # hold: a cell on each short path takes the next slower flavour (SLVT to LVT, LVT to RVT), which keeps every
@@ -204,76 +263,34 @@ foreach swap $slew_swaps {
   puts "slew swap $swap"
 }
 
-# cells that the repair left alone are locked while the new and resized ones are legalised, so that only
-# those move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[flavour_free [lindex [dict get $cells_before $name] 0]] ne [flavour_free [[$inst getMaster] getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# every net whose pins changed or moved loses its wires and is routed again
+# what the repair touched
 lassign [snapshot] cells_after nets_after
-set moved {}
 set added 0
-set resized 0
+set changed 0
 set swapped 0
 dict for {name state} $cells_after {
   if {![dict exists $cells_before $name]} {
     incr added
-    lappend moved $name
-    continue
-  }
-  set before [dict get $cells_before $name]
-  if {$before eq $state} continue
-  set old_master [lindex $before 0]
-  set new_master [lindex $state 0]
-  if {[lrange $before 1 end] eq [lrange $state 1 end] && [flavour_free $old_master] eq [flavour_free $new_master]} {
-    incr swapped
-    continue
-  }
-  if {$old_master ne $new_master} {
-    incr resized
-  }
-  lappend moved $name
-}
-set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]}]
-set rerouted [dict create]
-foreach name $moved {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] 1
+  } elseif {[dict get $cells_before $name] ne $state} {
+    set before [dict get $cells_before $name]
+    if {[lrange $before 1 end] eq [lrange $state 1 end] && [flavour_free [lindex $before 0]] eq [flavour_free [lindex $state 0]]} {
+      incr swapped
+    } else {
+      incr changed
     }
   }
 }
+set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]}]
+set unrouted {}
 dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set rerouted $name 1
+  if {[llength $pins] > 1 && [[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
   }
 }
-foreach name [dict keys $rerouted] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts [format "repair: %d cells swapped to another flavour, %d added, %d resized, %d removed, %d moved in all, %d nets routed again" \
-  $swapped $added $resized $removed [llength $moved] [dict size $rerouted]]
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
-
-if {[dict size $rerouted]} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $flow_dir/repair_drc.rpt -droute_end_iter 40 -verbose 1
-  extract_routed
+puts [format "repair: %d cells swapped to another flavour, %d added, %d resized or moved, %d removed, %d nets without wires" \
+  $swapped $added $changed $removed [llength $unrouted]]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets lost their wires, for example [lrange $unrouted 0 4]"
 }
 
 puts "routed, after repair"

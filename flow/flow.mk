@@ -79,7 +79,7 @@ $(FLOW_DIR)/drt.hash: $(FLOW_DIR)/grouted.odb FORCE
 	$(call content_hash,flow/drt.tcl flow/corners.tcl $(stage_inputs) $<,$(FLOW_THREADS))
 
 $(FLOW_DIR)/repair.hash: $(FLOW_DIR)/routed.odb FORCE
-	$(call content_hash,flow/repair.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS))
+	$(call content_hash,flow/repair.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS))
 
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/repaired.odb FORCE
 	$(call content_hash,flow/finish.tcl $(stage_inputs) $<)

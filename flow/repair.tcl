@@ -28,11 +28,15 @@ proc rename_clashing_cells {} {
 }
 rename_clashing_cells
 
-# parasitics of the routed wires, one extraction for every corner as in sign-off
+# parasitics of the routed wires, one extraction for every corner as in sign-off. The extractor rewrites
+# the wires that it reads and drops the router's patches (179,121 metal patches for via enclosure and the
+# like on p09), so it runs in a session of its own on a copy of the database.
 proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::flow_dir/repair.spef
+  set copy $::flow_dir/repair_extract.odb
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$::flow_dir/repair.spef \
+    openroad -no_splash -exit flow/extract.tcl > $::flow_dir/repair_extract.log 2>@1
+  file delete $copy
   foreach corner {ss tt ff} {
     read_spef -corner $corner $::flow_dir/repair.spef
   }

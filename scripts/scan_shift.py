@@ -166,6 +166,14 @@ def without_timing(text):
     return function.rstrip() + "\nendmodule"
 
 
+def flop_output_delay(text):
+    # flop outputs change 10 ps after the edge: the clock tree's buffers add only delta cycles here, so a flop
+    # four or more buffers deeper than its chain neighbour took the neighbour's new value in the same edge
+    if "altos_dff (" not in text:
+        return text
+    return re.sub(r"\bbuf\s*\((\s*Q\w*\s*,)", r"buf #0.01 (\1", text)
+
+
 def write_cell_library(path, cell_types, provided, kit_dirs):
     modules, primitives, files = kit_models(kit_dirs)
     # the kit has only the RVT view; the L and SL cells take the same function under their own names
@@ -180,7 +188,7 @@ def write_cell_library(path, cell_types, provided, kit_dirs):
             missing.append(cell)
             continue
         text = re.sub(r"\bmodule\s+" + re.escape(kit_name) + r"\b", "module " + cell, modules[kit_name], count=1)
-        out.append(without_timing(text))
+        out.append(flop_output_delay(without_timing(text)))
     if missing:
         raise Failure(f"no cell model for {' '.join(missing)}")
     out += primitives.values()

@@ -12,15 +12,31 @@ set_dont_use *_ASAP7_75t_SL
 
 set block [ord::get_db_block]
 
-# a buffer at each scan_out port, because a chain's last flop can also drive functional logic and the port
-# would then load it directly
+# a buffer at each scan port, because the stitch stage joins the ports straight to the chains' flops after
+# the ports were buffered, and a chain's last flop can also drive functional logic
 foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction chain]} continue
   set box [$bterm getBBox]
   set x [expr {double([$box xCenter]) / [$block getDbUnitsPerMicron]}]
   set y [expr {double([$box yMax]) / [$block getDbUnitsPerMicron] + 2.0}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
-    -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
+  if {$direction eq "out"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+      -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
+  } else {
+    # the resizer finds no net of an input port by name here, so this buffer is made in the database
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+    set net [odb::dbNet_create $block scan_in_net_$chain]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 # the SRAM clock pins leave core_clk while the tree is built, because the tree builder would give them a

@@ -119,11 +119,12 @@ foreach pin $sram_pins {
 }
 detailed_placement
 
-# constraints again with the tree built: propagated clocks, and port budgets from the mean arrival
+# constraints again with the tree built: propagated clocks, and port budgets from the mean arrival, which
+# the SDC takes from the parasitics in place when it is read
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
 report_worst_slack -max
 
 # the tree builder drives the clock gates from a tree of their own that ends far ahead of the register

@@ -19,6 +19,11 @@ set_dont_use *_ASAP7_75t_SL
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the port budgets refer to the mean clock arrival at the port registers, which the SDC fixes when it is
+# read, so it is read again on the global-route parasitics
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_worst_slack -max
 report_tns
 report_worst_slack -min

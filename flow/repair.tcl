@@ -42,6 +42,15 @@ proc extract_routed {} {
   }
 }
 extract_routed
+
+# the port budgets refer to the port registers' mean clock arrival, which the SDC fixes when it is read, so
+# it is read again on the extracted parasitics as in sign-off (p09: 11 ps earlier than on the routed
+# database's estimates, which hid a 6.7 ps hold miss at host_link_up_q_reg)
+proc read_constraints {} {
+  uplevel #0 {read_sdc $sdc_file}
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+read_constraints
 puts "routed, before repair"
 report_worst_slack -max
 report_tns
@@ -154,6 +163,7 @@ if {[sta::worst_slack -max] < 0} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route -output_drc $flow_dir/repair_drc.rpt -droute_end_iter 40 -verbose 1
     extract_routed
+    read_constraints
   }
 }
 

@@ -364,6 +364,11 @@ The first synthesis, at ``IN_FLIGHT_ENTRIES`` = 64, gave 93,915 cells, far above
 
 The outline that 52% utilisation gives from the frozen netlist is in the Floorplan section.
 
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and placement use LVT cells, and timing repair before routing swaps setup-critical cells to SLVT. On the routed database the repair stage mends hold by swapping cells on short paths to RVT, and slew by swapping a driver to SLVT. The three flavours share every footprint and pin shape, so these swaps leave the wires as they are. Only the SLVT share is limited.
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -3,8 +3,8 @@ Runs
 
 dapitan_frm is built by the flow in flow/, driven by flow/flow.mk, with every database under build/flow/.
 Each run that decided something has a page here. Up to p05, timing is at SS with 5% OCV and ideal clocks, and the
-overflow is that of a global route of the placed database on M2 to M7. p06's and p08's figures come from the flow's own reports
-after global routing, with propagated clocks, SS for setup and the worst of SS, TT and FF for hold, and p08's routed figures from its sign-off run.
+overflow is that of a global route of the placed database on M2 to M7. p06's to p09's figures come from the flow's own reports
+after global routing, with propagated clocks, SS for setup and the worst of SS, TT and FF for hold, and p08's and p09's routed figures from their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -82,13 +82,13 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 12 router markers after 40 passes; 13 GDS markers on 120 of 600 windows
      - 13,962 routed (12,895 placed, before the tree)
    * - p09
-     - detailed route (no marker after 7 passes); the repair stage's route was stopped
-     - +6.5 routed and extracted (-14.2 after global routing, placed +0.27)
+     - detailed route (no marker after 7 passes), repair by threshold swaps, GDS and whole sign-off runs (SIGNOFF FAIL)
+     - +6.5 routed and extracted, in sign-off too (-14.2 after global routing, placed +0.27)
      - 0 routed (-913 after global routing)
-     - -1.1 routed, before the repair's 3 hold buffers (+7.9 after global routing)
+     - -5.1 at SS, -2.8 at FF, routed (sign-off); -1.1 on the flow's extraction before the repair stage's swaps
      - 0
-     - 0 router markers
-     - 13,966 after global routing
+     - 0 router markers; GDS clean on 120 of 600 windows
+     - 13,966 routed (sign-off)
 
 The pages:
 
@@ -107,3 +107,5 @@ The pages:
 * p08_port_registers_and_routing.rst: port registers placed on the clock tree, and lighter M2 and M3 for detailed routing.
 * p08_signoff.rst: the first whole sign-off run on a routed database, its misses and the fixes that followed.
 * p09_signoff_fixes.rst: every stage again with those fixes, through detailed routing.
+* p09_repair_and_signoff.rst: p09's repair by threshold swaps, four faults of that stage, and its sign-off runs.
+* routed_p09.png: the routed and filled block of p09.

@@ -135,9 +135,8 @@ The cause was not found. Routing again after an edit of the routed database is t
 stands, and a hold miss this small is better mended without new wires, for example by swapping a cell on each
 path to a slower threshold flavour of the same footprint, as the setup repair does with SLVT.
 
-Not run
--------
+After routing
+-------------
 
-Fill, GDS and the sign-off run of p09 were not run, and its repaired database does not exist. p09's routed
-database (build/flow/routed.odb) is kept. Whether
-the wider mesh brings VSS under 3% is open: no IR analysis of p09 was run.
+The repair stage was then changed to make no new wire, and fill, GDS and the sign-off runs of p09 followed on
+this routed database (runs/p09_repair_and_signoff.rst).

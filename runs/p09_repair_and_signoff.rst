@@ -117,6 +117,34 @@ The wider M8 and M9 straps roughly halved the VSS drop, from 44.4 mV to 23.1 mV,
 from the south-east to the north-west holding buffer, the macro stacks that lie farthest from a VSS bump in
 the bump model. The remaining 0.3% needs more metal between those stacks and the nearest bumps.
 
+Sign-off's drop at each cell and macro supply pin (ir/VSS.voltage.csv of the last run) shows that the drop
+belongs to the two corner regions and not to the macros' own connections. Standard cells between and above
+the outer north-west stack drop about as much as the macros next to them, and cells away from the two
+corners drop less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - VSS drop
+   * - 128x64 macros of the outer north-west stack (x 8.9 um), top to bottom
+     - 23.1, 22.1, 20.4, 18.5 mV
+   * - the same stack in the south-east corner (x 187.1 um), bottom to top
+     - 21.7, 19.9, 17.9, 15.7 mV
+   * - 128x64 macros of the inner stacks (x 39.6 and 156.4 um)
+     - 9.2 to 16.8 mV
+   * - standard cells within 20 um of the north-west corner
+     - up to 17.8 mV
+   * - standard cells in the centre band (y 90 to 200 um)
+     - up to 12.8 mV
+   * - 256x128 macros
+     - 3.9 to 7.9 mV
+
+The nearest VSS bump points of the model lie at (50, 250) and (150, 50) um, about 50 um from the corner
+stacks, while VDD has bumps 25 um from each corner (VDD 1.48% at most, 10.3 mV). Only the voltages at cell and macro
+pins are reported, so how the drop divides between the M8 and M9 mesh, the M7 straps between the reserved
+stripes and the M5 and M6 straps over the stacks was not measured.
+
 Sign-off on the last repair
 ---------------------------
 

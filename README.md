@@ -24,7 +24,7 @@ The picture shows the routed and filled GDS of run p09, with the signal layers M
 | hold WNS, SS, TT and FF, routed | 0 or better | -5.1 ps at SS from `scan_in[12]` (a port without a buffer) and -2.8 ps at FF at `host_link_up_q_reg`, one endpoint each; TT passes | sign-off run of p09 |
 | port registers within 30 ps of their mean | 30 ps at every corner | 24.1 ps at SS, 23.2 ps at TT, 22.9 ps at FF (sign-off: 26.7 ps at SS against its 46.25 ps) | `make check-clock-tree` with p09's SPEF, sign-off run of p09 |
 | slew, capacitance | within Liberty and SDC limits | pass; `scan_in[12]` has no port buffer | sign-off run of p09 |
-| static IR drop | 3% per rail | VDD within 3%, VSS 3.30% (23.1 mV) at the north-west holding buffers | sign-off run of p09 |
+| static IR drop | 3% per rail | VDD 1.48% (10.3 mV), VSS 3.30% (23.1 mV) at the north-west holding buffers | sign-off run of p09 |
 | power on the workload, TT | | 185.2 mW | sign-off run of p09 |
 | DRC | no class of error beyond a stock block's | clean on 120 of 600 windows; 103,133 markers in rules that stock blocks break too are not judged | sign-off run of p09 |
 | LVS | clean | clean | sign-off run of p09 |
@@ -53,7 +53,7 @@ Closed:
 Open (signoff/pending lists each with its figure):
 
 * Hold at two port inputs: -5.1 ps at SS from `scan_in[12]`, which meets its first flop with no buffer, and -2.8 ps at FF at `host_link_up_q_reg`, whose only cell the repair stage had already swapped to RVT. The repair stage after routing makes no new wire, so these wait for the next full run, whose clock tree stage buffers every scan_in port and whose clock tree and global routing stages now read the SDC on their own parasitics, because the port budgets are taken from the clock arrival when the SDC is read.
-* IR drop on VSS: 3.30% (23.1 mV), with VDD within 3%. The wider M8 and M9 straps halved p08's 6.34%. The worst point is the north-west holding-buffer stack, the one farthest from a VSS bump in the bump model, which counts only bumps whose centre lies over the die. More metal between those stacks and the nearest bumps is needed, and with it the power grid stage and every stage after it run again.
+* IR drop on VSS: 3.30% (23.1 mV), with VDD at 1.48%. The wider M8 and M9 straps halved p08's 6.34%. The worst point is the north-west holding-buffer stack, the one farthest from a VSS bump in the bump model, which counts only bumps whose centre lies over the die. More metal between those stacks and the nearest bumps is needed, and with it the power grid stage and every stage after it run again.
 * `scan_in[12]` meets its first flop with no buffer, because the stitch stage joins the scan ports after the ports were buffered. The clock tree stage now buffers every scan_in port, which takes effect in the next full run.
 * The changes to the macro stacks and the power grid touch structure that was frozen with the RTL. They are made for faults that sign-off reported, with the outline and pins kept (specification, RTL freeze).
 * A full run takes about seven hours: detailed routing took 2 hours 17 minutes for p09 at 8 threads and 41 GB, after about 2 hours of synthesis, placement, clock tree and global routing, and a sign-off run takes 1.5 hours more. Routing again after an edit of the routed database covered the whole die on p09 and was stopped, so the repair stage after routing makes no new wire and mends hold only by threshold swaps.

@@ -1,18 +1,8 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/rvt.tcl
-
-# step timer
+source flow/eco_route.tcl
 set block_start [clock seconds]
-set step_start $block_start
-proc step_done {name} {
-  set now [clock seconds]
-  set status [open /proc/[pid]/status]
-  regexp {VmHWM:\s+(\d+)} [read $status] -> peak
-  close $status
-  puts [format "step %s: %d s, peak memory %.1f GB" $name [expr {$now - $::step_start}] [expr {$peak / 1048576.0}]]
-  set ::step_start $now
-}
 
 # OpenRCX rewrites the wires of the session that runs it and drops the router's patches, so the extraction
 # runs in a session of its own
@@ -97,29 +87,6 @@ if {![llength $unbuffered] && $hold_worst >= 0 && $setup_worst >= 0 && !$slew_vi
   exit 0
 }
 
-proc flavour_free {master} {
-  return [regsub {_ASAP7_75t_(L|SL|R)$} $master {}]
-}
-
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [$::block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
-}
 lassign [snapshot] cells_before nets_before
 
 global_route -start_incremental
@@ -212,174 +179,31 @@ if {[sta::worst_slack -max] < $setup_floor} {
 step_done edit
 
 # legalise new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[flavour_free [lindex [dict get $cells_before $name] 0]] ne [flavour_free [[$inst getMaster] getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalise_changed $cells_before
 global_connect
 step_done placement
 
 # edit summary
 lassign [snapshot] cells_after nets_after
-set added {}
-set resized {}
-set moved {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend added "$name [lindex $state 0]"
-    continue
-  }
-  set before [dict get $cells_before $name]
-  if {$before eq $state} continue
-  if {[lindex $before 0] ne [lindex $state 0]} {
-    lappend resized "$name [lindex $before 0] [lindex $state 0]"
-  }
-  if {[lrange $before 1 end] ne [lrange $state 1 end]} {
-    lappend moved $name
-  }
-}
-set removed {}
-foreach name [dict keys $cells_before] {
-  if {![dict exists $cells_after $name]} {
-    lappend removed $name
-  }
-}
-foreach entry $added {
-  puts "added $entry"
-}
-foreach entry $resized {
-  puts "resized $entry"
-}
-foreach name $removed {
-  puts "removed $name"
-}
-puts [format "eco: %d cells added, %d resized, %d moved, %d removed" \
-  [llength $added] [llength $resized] [llength $moved] [llength $removed]]
+set summary [edit_summary $cells_before $cells_after]
+puts [format "eco: %d cells added, %d resized, %d moved, %d rewired, %d removed" \
+  [llength [dict get $summary added]] [llength [dict get $summary resized]] [llength [dict get $summary moved]] \
+  [llength [dict get $summary rewired]] [llength [dict get $summary removed]]]
 
-# nets to route again
-# A swap between flavours keeps every pin shape, but the incremental global route drops its nets' wires
-# all the same, so those nets go too.
-set rerouted [dict create]
-foreach entry [concat $added $resized] {
-  foreach iterm [[$block findInst [lindex $entry 0]] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] 1
-    }
-  }
-}
-foreach name $moved {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] 1
-    }
-  }
-}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set rerouted $name 1
-  }
-}
-foreach name [dict keys $rerouted] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+set rerouted [nets_to_route $summary $nets_before $nets_after]
+destroy_wires $rerouted
+foreach name $rerouted {
   puts "rerouted $name"
 }
-puts "[dict size $rerouted] nets to route again"
-
+puts "[llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_eco.rpt
 step_done global_route
 
-# detailed route
-# The router's first pass visits every tile of the die even when only a few nets lack wires. On a copy of
-# p09 at 4 threads it took 6 minutes a tenth and held 30 GB when it was stopped 13 minutes in. An untouched
-# net whose pin has no access point stops the router (DRT-1231), so that net's wires go as well and it runs
-# again.
-proc net_names_in {line} {
-  set names {}
-  foreach token [split $line " \t,;:()'\""] {
-    set token [string trimright $token .]
-    if {$token eq ""} continue
-    set net [$::block findNet $token]
-    if {$net eq "NULL"} {
-      set iterm [$::block findITerm $token]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend names [$net getName]
-    }
-  }
-  return [lsort -unique $names]
-}
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set access_nets {}
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  set route_log $flow_dir/eco_route_$attempt.log
-  set failed [catch {
-    tee -file $route_log {detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 40 -drc_report_iter_step 8 -verbose 1}
-  } message]
-  set input [open $route_log]
-  set lines [split [read $input] \n]
-  close $input
-  set markers {}
-  foreach line $lines {
-    if {[regexp {Number of violations = (\d+)} $line -> count]} {
-      lappend markers $count
-    }
-  }
-  puts "route $attempt: markers per pass [join $markers {, }]"
-  step_done detailed_route_$attempt
-  if {!$failed} break
-  set blocked {}
-  foreach line $lines {
-    if {[string match *DRT-1231* $line]} {
-      lappend blocked {*}[net_names_in $line]
-    }
-  }
-  set blocked [lsort -unique $blocked]
-  if {![string match *DRT-1231* $message] || ![llength $blocked]} {
-    error "detailed route stopped: $message"
-  }
-  foreach name $blocked {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend access_nets $name
-    puts "no access point (DRT-1231) on $name, its wires destroyed"
-  }
-}
-if {$failed} {
-  error "detailed route still stopped after [expr {$attempt - 1}] runs: $message"
-}
-puts [format "%d nets routed again for the edit, %d more for pin access" [dict size $rerouted] [llength [lsort -unique $access_nets]]]
-
-# unrouted nets
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] signal nets without wires, for example [lrange $unrouted 0 4]"
-}
+# On a copy of p09 at 4 threads the router took 6 minutes a tenth of the die and held 30 GB when it was
+# stopped 13 minutes in.
+set access_nets [route_again $flow_dir/eco]
+step_done detailed_route
+puts [format "%d nets routed again for the edit, %d more for pin access" [llength $rerouted] [llength $access_nets]]
 
 # parasitics after the route, from a copy of the routed database
 write_db $flow_dir/eco_extract.odb

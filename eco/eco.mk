@@ -1,19 +1,19 @@
 ECO_DIR ?= build/eco
 ECO_BASE ?= $(FLOW_DIR)/final.odb
 ECO_PERIOD ?= 890
-# empty: each round extracts its input database in a session of its own
+# empty: each round extracts its input database in a session of its own; else round 1 reads the base's
+# SS.spef, TT.spef and FF.spef from there, such as a sign-off run's parasitics
 ECO_SPEF_DIR ?=
-# round 1 only times the database and swaps cells, so unlike placement and routing its result does not depend
-# on the thread count
-ECO_THREADS ?= 4
+# routing repeats exactly only at one thread count
+override ECO_THREADS := 12
 OPENROAD ?= openroad
 
 eco_rounds := $(sort $(patsubst eco/round%.tcl,%,$(wildcard eco/round*.tcl)))
 eco_chain := base $(addprefix round,$(eco_rounds))
 eco_last := round$(lastword $(eco_rounds))
-eco_inputs = eco/paths.tcl flow/settings.tcl flow/corners.tcl flow/rvt.tcl flow/extract.tcl constraints/func.sdc
+eco_inputs = eco/session.tcl eco/paths.tcl flow/eco_route.tcl flow/extract.tcl flow/settings.tcl flow/corners.tcl flow/rvt.tcl flow/extract.tcl constraints/func.sdc
 
-.PHONY: eco-revision eco-rounds $(addprefix eco-round,$(eco_rounds))
+.PHONY: eco-revision eco-rounds eco-views views $(addprefix eco-round,$(eco_rounds))
 
 eco-revision: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 eco-rounds: $(foreach round,$(eco_rounds),$(ECO_DIR)/round$(round).check)
@@ -25,7 +25,7 @@ define eco_hash
 endef
 
 # the base's final database is copied, and no round reads or writes the flow's folder
-$(ECO_DIR)/base.hash: FORCE
+$(ECO_DIR)/base.hash: $(ECO_BASE) FORCE
 	$(call eco_hash,$(ECO_BASE))
 
 $(ECO_DIR)/base.odb: $(ECO_DIR)/base.hash
@@ -35,21 +35,23 @@ $(ECO_DIR)/base.odb: $(ECO_DIR)/base.hash
 define eco_round
 eco-round$(1): $(ECO_DIR)/round$(1).check
 
-$(ECO_DIR)/round$(1).hash: $(ECO_DIR)/$(2).odb FORCE
-	$$(call eco_hash,eco/round$(1).tcl $(eco_inputs) $$< $$(if $(ECO_SPEF_DIR),$$(wildcard $(ECO_SPEF_DIR)/*.spef)),$(ECO_PERIOD) $(ECO_SPEF_DIR))
+$(ECO_DIR)/round$(1).hash: $(ECO_DIR)/$(2).odb $(if $(filter-out base,$(2)),$(ECO_DIR)/$(2).check) FORCE
+	$$(call eco_hash,eco/round$(1).tcl $(eco_inputs) $(ECO_DIR)/$(2).odb $(3),$(ECO_PERIOD) $(ECO_THREADS) $(3))
 
 $(ECO_DIR)/round$(1).odb: $(ECO_DIR)/round$(1).hash
-	ECO_IN=$(ECO_DIR)/$(2).odb ECO_OUT=$$@ ECO_PERIOD=$(ECO_PERIOD) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) FLOW_THREADS=$(ECO_THREADS) \
+	ECO_IN=$(ECO_DIR)/$(2).odb ECO_OUT=$$@ ECO_BASE_DB=$(ECO_DIR)/base.odb ECO_PERIOD=$(ECO_PERIOD) $(if $(3),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) FLOW_THREADS=$(ECO_THREADS) \
 	  /usr/bin/time -f "%e s %M kB" -o $(ECO_DIR)/round$(1).time $(OPENROAD) -no_splash -exit eco/round$(1).tcl \
 	  > $(ECO_DIR)/round$(1).log 2>&1 || { rm -f $$@; tail -20 $(ECO_DIR)/round$(1).log; exit 1; }
 
 $(ECO_DIR)/round$(1).check: $(ECO_DIR)/round$(1).odb scripts/check_eco_round.tcl
-	ECO_BEFORE=$(ECO_DIR)/$(2).odb ECO_AFTER=$$< $(OPENROAD) -no_splash -exit scripts/check_eco_round.tcl \
+	ECO_BASE_DB=$(ECO_DIR)/base.odb ECO_BEFORE=$(ECO_DIR)/$(2).odb ECO_AFTER=$$< $(OPENROAD) -no_splash -exit scripts/check_eco_round.tcl \
 	  > $$@.log 2>&1 || { cat $$@.log; exit 1; }
 	mv $$@.log $$@
 	@cat $$@
 endef
-$(foreach round,$(eco_rounds),$(eval $(call eco_round,$(round),$(word $(round),$(eco_chain)))))
+# only round 1 reads parasitics from elsewhere, since each later round starts from rerouted wires
+eco_spefs = $(if $(and $(ECO_SPEF_DIR),$(filter 1,$(1))),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+$(foreach round,$(eco_rounds),$(eval $(call eco_round,$(round),$(word $(round),$(eco_chain)),$(call eco_spefs,$(round)))))
 
 # the last round's database, once its check has passed, and its GDS
 $(ECO_DIR)/final.odb: $(ECO_DIR)/$(eco_last).check
@@ -58,3 +60,8 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/$(eco_last).check
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.sh
 	FLOW_DIR=$(ECO_DIR) flow/gds.sh > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# hand-off views of both revisions
+eco-views: $(call view_files,$(ECO_DIR))
+$(eval $(call view_rules,$(ECO_DIR),$(ECO_PERIOD)))
+views: base-views eco-views

@@ -61,17 +61,35 @@ proc instances {block} {
       incr physical_count
       continue
     }
-    dict set found [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+      }
+    }
+    dict set found [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] [lsort $pins]]
   }
   return [list $found $physical_count]
 }
 lassign [instances $before] base before_physical
 lassign [instances $after] changed after_physical
-set base_count [dict size $base]
+
+# the bound counts the base revision's instances, whichever round this is
+set base_db $before_db
+if {[info exists ::env(ECO_BASE_DB)]} {
+  set base_db $::env(ECO_BASE_DB)
+}
+if {[file normalize $base_db] eq [file normalize $before_db]} {
+  set base_count [dict size $base]
+} else {
+  set base_count [dict size [lindex [instances [load $base_db]] 0]]
+}
 set bound [expr {int(floor($round_share * $base_count))}]
 if {!$base_count} {
-  finish "no instance in $before_db"
+  finish "no instance in $base_db"
 }
+puts "base $base_db"
 
 # changes
 proc flavourless {master_name} {
@@ -82,6 +100,7 @@ set removed {}
 set resized {}
 set swapped {}
 set moved {}
+set rewired {}
 set largest 0.0
 set largest_name ""
 dict for {name fields} $changed {
@@ -89,8 +108,11 @@ dict for {name fields} $changed {
     lappend added $name
     continue
   }
-  lassign [dict get $base $name] old_master old_x old_y old_orient
-  lassign $fields new_master new_x new_y new_orient
+  lassign [dict get $base $name] old_master old_x old_y old_orient old_pins
+  lassign $fields new_master new_x new_y new_orient new_pins
+  if {$new_pins ne $old_pins} {
+    lappend rewired $name
+  }
   if {$new_master ne $old_master} {
     if {[flavourless $new_master] eq [flavourless $old_master]} {
       lappend swapped $name
@@ -112,7 +134,7 @@ dict for {name fields} $base {
     lappend removed $name
   }
 }
-set touched [llength [lsort -unique [concat $added $resized $swapped $moved]]]
+set touched [llength [lsort -unique [concat $added $removed $resized $swapped $moved $rewired]]]
 
 puts "base_instances $base_count (taps, fill, decap and other physical cells left out: $before_physical before, $after_physical after)"
 puts "added [llength $added]"
@@ -120,6 +142,7 @@ puts "removed [llength $removed]"
 puts "resized [llength $resized]"
 puts "swapped [llength $swapped]"
 puts "moved [llength $moved] (origin or orientation changed)"
+puts "rewired [llength $rewired] (a pin on another net: pins swapped, or a buffer put in front)"
 puts [format "largest_move_um %.3f %s (x and y displacement added)" $largest $largest_name]
 puts "touched $touched of at most $bound (3% of base_instances)"
 

@@ -49,8 +49,28 @@ foreach cell [lrange $logic 200 end] {
   }
 }
 
+# two input pins of one gate trade nets
+proc swap_inputs {inst} {
+  set a [$inst findITerm A]
+  set b [$inst findITerm B]
+  set net_a [$a getNet]
+  set net_b [$b getNet]
+  $a disconnect
+  $b disconnect
+  $a connect $net_b
+  $b connect $net_a
+}
+foreach cell [lrange $logic 300 end] {
+  lassign $cell inst master twin
+  if {[string match NAND2x* [$master getName]] && [[$inst findITerm A] getNet] ne "NULL" && [[$inst findITerm B] getNet] ne "NULL"} {
+    set gate $inst
+    break
+  }
+}
+
 # round inside both bounds
 swap [lrange $logic 0 49]
+swap_inputs $gate
 $sized swapMaster [$db findMaster BUFx4_ASAP7_75t_L]
 set added [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_case_buffer]
 $added setLocation {*}[$mover getLocation]
@@ -58,6 +78,7 @@ $added setPlacementStatus PLACED
 shift $mover 0.216
 write_db $case_dir/small_round.odb
 restore [lrange $logic 0 49]
+swap_inputs $gate
 $sized swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
 odb::dbInst_destroy $added
 shift $mover -0.216

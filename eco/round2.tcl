@@ -1,0 +1,130 @@
+source eco/session.tcl
+source flow/eco_route.tcl
+
+set means [clock_means]
+puts "port budgets from [join [lmap clock {core_clk fab_clk} {get_full_name [lindex [at_mean_arrival $clock] end]}] {, }]"
+puts "mean clock arrival [join $means {, }] ps"
+set before [figures]
+puts "before [join [lmap {key value} $before {string cat $key " " [expr {[string is integer $value] ? $value : [format %.2f $value]}]}] {, }]"
+
+# bound of the round, from the base's instances
+set base_instances [dict get $before instances]
+if {[info exists ::env(ECO_BASE_DB)]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(ECO_BASE_DB)
+  set base_instances [lindex [census [[$base_db getChip] getBlock]] 0]
+  odb::dbDatabase_destroy $base_db
+}
+set round_bound [expr {int(floor(0.03 * $base_instances))}]
+puts "round_bound $round_bound instances (3% of $base_instances, taps, fill, decap and other physical cells left out)"
+
+# the clock tree is frozen, so its nets and every cell with a pin on them stay as they are
+# The flag is set in the database, since get_cells on 30,000 names among 800,000 fill cells takes hours, and
+# it is cleared again before the database is written.
+set held_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    dict set held_cells [$iterm getInst] 1
+  }
+}
+foreach inst [dict keys $held_cells] {
+  $inst setDoNotTouch 1
+}
+puts "held: [dict size $held_cells] cells with a pin on a clock net"
+
+# the fill goes, and comes back after legalisation
+remove_fillers
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+# new and changed nets take placement estimates, and every other net keeps the extraction
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_parasitics
+step_done edit_setup
+
+# sizing and buffering on the failing paths, lvt first, with 5 ps of setup margin for the new wires
+set setup_margin 5.0
+functional
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_R
+set_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,buffer -skip_gate_cloning
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_R
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap,buffer -skip_gate_cloning
+
+# hold, with scan_en and scan_mode free, at a 3 ps margin for the spread between the estimates and sign-off
+scan_free
+set_dont_use *_ASAP7_75t_SL
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 3.0
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+functional
+puts "after the edit, on estimates for the new nets"
+report_worst_slack -max
+report_worst_slack -min
+step_done edit
+
+# legalisation within 4 um across and 1 um up or down, under the round's 5 um
+legalise_changed $cells_before -max_displacement {4 1}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+step_done placement
+
+lassign [snapshot] cells_after nets_after
+set summary [edit_summary $cells_before $cells_after]
+set touched [lsort -unique [concat [lmap entry [concat [dict get $summary added] [dict get $summary resized]] {lindex $entry 0}] \
+                              [dict get $summary moved] [dict get $summary rewired] [dict get $summary removed]]]
+puts [format "round 2: %d cells added, %d resized or swapped, %d moved, %d rewired, %d removed, %d touched of at most %d" \
+  [llength [dict get $summary added]] [llength [dict get $summary resized]] [llength [dict get $summary moved]] \
+  [llength [dict get $summary rewired]] [llength [dict get $summary removed]] [llength $touched] $round_bound]
+if {[llength $touched] > $round_bound} {
+  error "round 2 touched [llength $touched] instances, over its bound of $round_bound"
+}
+
+# only the nets of the touched cells are routed again
+set rerouted [nets_to_route $summary $nets_before $nets_after]
+destroy_wires $rerouted
+foreach name $rerouted {
+  puts "rerouted $name"
+}
+puts "[llength $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file [file rootname $out_db]_congestion.rpt
+step_done global_route
+set access_nets [route_again [file rootname $out_db]]
+step_done detailed_route
+puts [format "%d nets routed again for the edit, %d more for pin access" [llength $rerouted] [llength $access_nets]]
+
+# parasitics after the route, from a copy of the routed database
+set copy [file rootname $out_db]_extract.odb
+write_db $copy
+set spef [file rootname $out_db]_output.spef
+exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef openroad -no_splash -exit flow/extract.tcl \
+  > [file rootname $spef]_extract.log 2>@1
+file delete $copy
+foreach corner {ss tt ff} {
+  dict set spefs $corner $spef
+}
+read_parasitics
+read_sdc $sdc_file
+read_parasitics
+step_done extraction_after
+
+set after [figures]
+puts "routed, after the round"
+print_figures $before $after
+set means_after [clock_means]
+if {$means_after ne $means} {
+  puts "mean clock arrival moved from [join $means {, }] to [join $means_after {, }] ps"
+}
+
+foreach inst [dict keys $held_cells] {
+  $inst setDoNotTouch 0
+}
+write_db $out_db
+puts [format "round 2: %s written in %d s" $out_db [expr {[clock seconds] - $block_start}]]

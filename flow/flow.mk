@@ -21,7 +21,7 @@ endef
 
 stage_inputs = flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan macros pins pdn taps scan global place stitch cts grt route repair eco finish gds picture views check-floorplan FORCE
+.PHONY: synth floorplan macros pins pdn taps scan global place stitch cts grt route repair eco finish gds picture check-floorplan FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -89,7 +89,7 @@ $(FLOW_DIR)/repair.hash: $(FLOW_DIR)/routed.odb FORCE
 
 # the eco stage takes its clock from CORE_PERIOD, which the later timing rounds tighten
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/repaired.odb FORCE
-	$(call content_hash,flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
+	$(call content_hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
 
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
 	$(call content_hash,flow/finish.tcl $(stage_inputs) $<)
@@ -172,30 +172,37 @@ check-floorplan: $(FLOW_DIR)/placed.odb
 	$(call openroad_run,scripts/check_floorplan.tcl,check_floorplan)
 	@cat $(FLOW_DIR)/check_floorplan.rpt
 
+# hand-off views of one revision, from the final database in folder $(1) with core_clk at $(2) ps
 view_corners = ss tt ff
 view_modes = func shift
-view_libs = $(foreach corner,$(view_corners),$(FLOW_DIR)/views/dapitan_frm_$(corner).lib)
-view_sdcs = $(foreach mode,$(view_modes),$(FLOW_DIR)/views/dapitan_frm_$(mode).sdc)
+view_files = $(1)/final.gds $(1)/views/dapitan_frm.lef $(foreach mode,$(view_modes),$(1)/views/dapitan_frm_$(mode).sdc) \
+  $(foreach corner,$(view_corners),$(1)/views/dapitan_frm_$(corner).lib)
+view_run = FLOW_DIR=$(1) CORE_PERIOD=$(2) /usr/bin/time -f "%e s %M kB" -o $(1)/$(4).time $(OPENROAD) -no_splash -exit $(3) \
+  > $(1)/$(4).log 2>&1 || { tail -20 $(1)/$(4).log; exit 1; }
 
-views: $(FLOW_DIR)/views/dapitan_frm.lef $(view_sdcs) $(view_libs)
-
+define view_rules
 # views.tcl writes the SPEF and netlists ahead of the LEF, so the LEF stands for all of them
-$(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
-	$(call content_hash,flow/views.tcl flow/settings.tcl $<)
+$(1)/views.hash: $(1)/final.odb FORCE
+	$$(call content_hash,flow/views.tcl flow/settings.tcl $$<)
 
-$(FLOW_DIR)/views/dapitan_frm.lef: $(FLOW_DIR)/views.hash
-	$(call openroad_run,flow/views.tcl,views)
+$(1)/views/dapitan_frm.lef: $(1)/views.hash
+	$$(call view_run,$(1),$(2),flow/views.tcl,views)
 
-$(foreach mode,$(view_modes),$(FLOW_DIR)/views_$(mode).hash): $(FLOW_DIR)/views_%.hash: $(FLOW_DIR)/views/dapitan_frm.lef FORCE
-	$(call content_hash,flow/views_sdc.tcl flow/settings.tcl constraints/$*.sdc $(FLOW_DIR)/views.hash)
+$(foreach mode,$(view_modes),$(1)/views_$(mode).hash): $(1)/views_%.hash: $(1)/views/dapitan_frm.lef FORCE
+	$$(call content_hash,flow/views_sdc.tcl flow/settings.tcl constraints/$$*.sdc $(1)/views.hash,$(2))
 
-$(foreach corner,$(view_corners),$(FLOW_DIR)/views_$(corner).hash): $(FLOW_DIR)/views_%.hash: $(FLOW_DIR)/views/dapitan_frm.lef FORCE
-	$(call content_hash,flow/views_lib.tcl flow/corners.tcl $(stage_inputs) $(FLOW_DIR)/views.hash,$*)
+$(foreach corner,$(view_corners),$(1)/views_$(corner).hash): $(1)/views_%.hash: $(1)/views/dapitan_frm.lef FORCE
+	$$(call content_hash,flow/views_lib.tcl flow/corners.tcl $(stage_inputs) $(1)/views.hash,$$* $(2))
 
-$(view_sdcs): $(FLOW_DIR)/views/dapitan_frm_%.sdc: $(FLOW_DIR)/views_%.hash
-	VIEW_MODE=$* $(call openroad_run,flow/views_sdc.tcl,views_$*)
+$(foreach mode,$(view_modes),$(1)/views/dapitan_frm_$(mode).sdc): $(1)/views/dapitan_frm_%.sdc: $(1)/views_%.hash
+	VIEW_MODE=$$* $$(call view_run,$(1),$(2),flow/views_sdc.tcl,views_$$*)
 
-$(view_libs): $(FLOW_DIR)/views/dapitan_frm_%.lib: $(FLOW_DIR)/views_%.hash
-	VIEW_CORNER=$* $(call openroad_run,flow/views_lib.tcl,views_$*)
+$(foreach corner,$(view_corners),$(1)/views/dapitan_frm_$(corner).lib): $(1)/views/dapitan_frm_%.lib: $(1)/views_%.hash
+	VIEW_CORNER=$$* $$(call view_run,$(1),$(2),flow/views_lib.tcl,views_$$*)
+endef
+
+.PHONY: base-views
+base-views: $(call view_files,$(FLOW_DIR))
+$(eval $(call view_rules,$(FLOW_DIR),$(CORE_PERIOD)))
 
 FORCE:

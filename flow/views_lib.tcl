@@ -28,6 +28,8 @@ set model_sdc $flow_dir/views_model_$corner.sdc
 set output [open $model_sdc w]
 puts -nonewline $output [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $output
+# each revision has its own core_clk period
+set ::core_period $::env(CORE_PERIOD)
 set ::clock_tree_built 1
 read_sdc $model_sdc
 

@@ -15,6 +15,8 @@ if {[info exists ::env(VIEWS_PLACEMENT_PARASITICS)] && $::env(VIEWS_PLACEMENT_PA
   read_spef $flow_dir/views/$design.spef
 }
 
+# each revision has its own core_clk period
+set ::core_period $::env(CORE_PERIOD)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $flow_dir/views/${design}_$mode.sdc

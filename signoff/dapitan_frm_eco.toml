@@ -115,6 +115,12 @@ scheme = "qualified"
 from = ["u_counters.core_rdata[*]_reg", "u_counters.core_error_reg"]
 reason = "read data and the error flag are held from before the acknowledge rises until the request falls, and the fabric domain takes them only on the synchronised acknowledge"
 
+# power and IR at the revision's own period: sign-off adds +period_ns from design.json's first clock (the
+# base's 0.925) after these plusargs, and the bench's $value$plusargs takes the first match, so the workload
+# runs core_clk at 0.890 ns; its log's first line names the period that it ran
+[power]
+workload = "test=workload +period_ns=0.890"
+
 # the revision's own target, tighter than the specification's 925 ps
 [[goal]]
 figure = "period_ns"

@@ -31,17 +31,29 @@ $(ECO_DIR)/base.hash: $(ECO_BASE) FORCE
 $(ECO_DIR)/base.odb: $(ECO_DIR)/base.hash
 	cp $(ECO_BASE) $@
 
-# round N starts from round N-1's database (round 1 from the base's copy), and its check compares the two
+# round N starts from round N-1's database (round 1 from the base's copy), and its check compares the two;
+# a round that leaves a globally routed database is routed and timed again in sessions of their own
 define eco_round
 eco-round$(1): $(ECO_DIR)/round$(1).check
 
 $(ECO_DIR)/round$(1).hash: $(ECO_DIR)/$(2).odb $(if $(filter-out base,$(2)),$(ECO_DIR)/$(2).check) FORCE
-	$$(call eco_hash,eco/round$(1).tcl $(eco_inputs) $(ECO_DIR)/$(2).odb $(3),$(ECO_PERIOD) $(ECO_THREADS) $(3))
+	$$(call eco_hash,eco/round$(1).tcl $(eco_inputs) $(call eco_route_inputs,$(1)) $(ECO_DIR)/$(2).odb $(3),$(ECO_PERIOD) $(ECO_THREADS) $(3))
 
 $(ECO_DIR)/round$(1).odb: $(ECO_DIR)/round$(1).hash
+	rm -f $$@ $(ECO_DIR)/round$(1)_grouted.odb
 	ECO_IN=$(ECO_DIR)/$(2).odb ECO_OUT=$$@ ECO_BASE_DB=$(ECO_DIR)/base.odb ECO_PERIOD=$(ECO_PERIOD) $(if $(3),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) FLOW_THREADS=$(ECO_THREADS) \
 	  /usr/bin/time -f "%e s %M kB" -o $(ECO_DIR)/round$(1).time $(OPENROAD) -no_splash -exit eco/round$(1).tcl \
 	  > $(ECO_DIR)/round$(1).log 2>&1 || { rm -f $$@; tail -20 $(ECO_DIR)/round$(1).log; exit 1; }
+	if [ -f $(ECO_DIR)/round$(1)_grouted.odb ]; then \
+	  ECO_IN=$(ECO_DIR)/round$(1)_grouted.odb ECO_OUT=$$@ FLOW_THREADS=$(ECO_THREADS) \
+	    /usr/bin/time -f "%e s %M kB" -o $(ECO_DIR)/round$(1)_route.time $(OPENROAD) -no_splash -exit eco/reroute.tcl \
+	    > $(ECO_DIR)/round$(1)_route.log 2>&1 || { rm -f $$@; tail -20 $(ECO_DIR)/round$(1)_route.log; exit 1; }; \
+	  ECO_IN=$$@ ECO_OUT=$(ECO_DIR)/round$(1)_after ECO_PERIOD=$(ECO_PERIOD) ECO_BEFORE_FIGURES=$(ECO_DIR)/round$(1)_before.txt \
+	    FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) -no_splash -exit eco/after.tcl \
+	    > $(ECO_DIR)/round$(1)_after.log 2>&1 || { rm -f $$@; tail -20 $(ECO_DIR)/round$(1)_after.log; exit 1; }; \
+	  rm $(ECO_DIR)/round$(1)_grouted.odb; \
+	fi
+	test -f $$@
 
 $(ECO_DIR)/round$(1).check: $(ECO_DIR)/round$(1).odb scripts/check_eco_round.tcl
 	ECO_BASE_DB=$(ECO_DIR)/base.odb ECO_BEFORE=$(ECO_DIR)/$(2).odb ECO_AFTER=$$< $(OPENROAD) -no_splash -exit scripts/check_eco_round.tcl \
@@ -49,6 +61,8 @@ $(ECO_DIR)/round$(1).check: $(ECO_DIR)/round$(1).odb scripts/check_eco_round.tcl
 	mv $$@.log $$@
 	@cat $$@
 endef
+# the separate route and timing sessions are inputs of the rounds that leave a globally routed database
+eco_route_inputs = $(if $(shell grep -l _grouted.odb eco/round$(1).tcl),eco/reroute.tcl eco/after.tcl)
 # only round 1 reads parasitics from elsewhere, since each later round starts from rerouted wires
 eco_spefs = $(if $(and $(ECO_SPEF_DIR),$(filter 1,$(1))),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 $(foreach round,$(eco_rounds),$(eval $(call eco_round,$(round),$(word $(round),$(eco_chain)),$(call eco_spefs,$(round)))))

@@ -96,35 +96,14 @@ foreach name $rerouted {
 puts "[llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file [file rootname $out_db]_congestion.rpt
 step_done global_route
-set access_nets [route_again [file rootname $out_db]]
-step_done detailed_route
-puts [format "%d nets routed again for the edit, %d more for pin access" [llength $rerouted] [llength $access_nets]]
-
-# parasitics after the route, from a copy of the routed database
-set copy [file rootname $out_db]_extract.odb
-write_db $copy
-set spef [file rootname $out_db]_output.spef
-exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef openroad -no_splash -exit flow/extract.tcl \
-  > [file rootname $spef]_extract.log 2>@1
-file delete $copy
-foreach corner {ss tt ff} {
-  dict set spefs $corner $spef
-}
-read_parasitics
-read_sdc $sdc_file
-read_parasitics
-step_done extraction_after
-
-set after [figures]
-puts "routed, after the round"
-print_figures $before $after
-set means_after [clock_means]
-if {$means_after ne $means} {
-  puts "mean clock arrival moved from [join $means {, }] to [join $means_after {, }] ps"
-}
-
+# the detailed route and the figures after it run in sessions of their own (eco/reroute.tcl, eco/after.tcl),
+# since this session's timing data and the router's memory together pass the machine's
 foreach inst [dict keys $held_cells] {
   $inst setDoNotTouch 0
 }
-write_db $out_db
-puts [format "round 2: %s written in %d s" $out_db [expr {[clock seconds] - $block_start}]]
+set output [open [file rootname $out_db]_before.txt w]
+puts $output $before
+close $output
+write_db [file rootname $out_db]_grouted.odb
+puts [format "round 2: %s written in %d s, for the detailed route" [file rootname $out_db]_grouted.odb \
+  [expr {[clock seconds] - $block_start}]]

@@ -123,3 +123,5 @@ The pages:
 * floorplan_p09.png, floorplan_p10.png: the floorplan pictures drawn from the final DEF.
 * p10_full_run.rst: every stage again with the scan_in buffers and the SDC read on each stage's parasitics, the run time and memory of each stage, and p10's sign-off.
 * eco_round1_p09_trial.rst: a trial of the first ECO round (threshold swaps) at 890 ps on a copy of p09, before the base was signed off.
+* eco_budget_p10.rst: the signed-off base p10 timed at 890 ps, the slack histogram, the failing paths by unit and the plan of rounds; it supersedes the budget and the round-1 trial on p09.
+* eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps at 890 ps), and what has not run.

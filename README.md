@@ -8,7 +8,7 @@ The picture is drawn from the final DEF of run p10 by flow/floorplan_picture.py:
 
 ## Targets and results
 
-Base revision at 925 ps. The figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv in the same commit as this README, unless the row says otherwise. The ECO revision at 890 ps has not been taken through its rounds yet.
+Base revision at 925 ps. The figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv in the same commit as this README, unless the row says otherwise. The ECO revision's figures come from its rounds on a rebuild of the base by `make` at commit d454034, whose post-route stage reported p10's figures again, with the round scripts of the commit of this README (runs/eco_rounds.rst).
 
 | target | specification | base, measured | from |
 |---|---|---|---|
@@ -31,7 +31,11 @@ Base revision at 925 ps. The figures come from run p10, built by `make` with the
 | DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | sign-off of p10 |
 | power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | sign-off of p10 |
 | scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup at 890 ps | 0 or better after at most 3% of instances a round | not started on the base; -28.5 ps on p09 before any round (runs/eco_budget_p09.rst) | `scripts/eco_budget.tcl` |
+| ECO revision, setup WNS at SS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | missed: -3.24 ps, TNS -3.2 ps, 1 endpoint, after two rounds (-11.97 ps on the base before any round) | rounds' own timing after route and extraction, runs/eco_rounds.rst |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.26, +8.46, +2.98 ps | the same |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped; round 2: 3 resized, 2 rewired; nothing moved | `scripts/check_eco_round.tcl`, PASS on both |
+| ECO revision, SLVT share | at most 25% | 0.68% (668 of 97,711) | round 2's figures |
+| ECO revision, sign-off | SIGNOFF PASS | not yet: the whole run on round 2 was started and had not ended at this commit | runs/eco_rounds.rst |
 
 ## Status
 
@@ -54,8 +58,10 @@ Closed:
 Open:
 
 * Nothing is open for the base revision in sign-off.
-* The ECO revision at 890 ps: its sign-off configuration (signoff/dapitan_frm_eco.toml), the round make rules (eco/eco.mk) and round 1 (threshold swaps) exist and were tried on a copy of p09 only (setup at 890 ps from -28.5 to -6.0 ps with 560 swaps, runs/eco_round1_p09_trial.rst). The rounds on p10, their sign-off and the ECO revision's hand-off are not done.
-* The post-route ECO stage's own detailed route has not run to the end: p10 needed no repair, and the trial on a copy of p09 was stopped in its first pass, where the router sweeps the whole die (about 6 minutes a tenth at 4 threads, 30 GB).
+* The ECO revision at 890 ps is not closed. Two rounds ran by `make eco-rounds` on a rebuild of the base: round 1 (164 threshold swaps) took setup at SS from -11.97 to -5.13 ps, and round 2 (3 cells resized, 2 pin swaps, 18 nets routed again) to -3.24 ps on one endpoint, `host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`; both rounds pass the round check. Round 2 expected +4.69 ps on placement estimates, and the 8 ps gap to the routed figure is not yet in its margin. A third attempt (buffering of the launch side and the long nets) has not run, nor has a whole sign-off run ended on either round; the ECO revision's views and own checks have not run either (runs/eco_rounds.rst).
+* The ECO sign-off runs power at the revision's own period: sign-off adds `+period_ns` from design.json's first clock (the base's 0.925 ns) after the configuration's workload plusargs, so the configuration names `+period_ns=0.890` first, and the bench takes the first. Power on the base's database with that workload: 190.47 mW (`--only power`). An earlier round-1 sign-off had failed power and IR on a workload at 925 ps.
+* The post-route ECO route is now run in a session of its own (eco/reroute.tcl): in the round's own session, with about 8 GB of timing data, the router was killed at 46.6 GB on this machine's 47 GB without swap. Alone it peaked at 43.3 GB and took 28 minutes for 18 nets, since its first passes sweep the whole die.
+* Release 1.0 has not run: no `make signoff` from a clean checkout of both revisions, and no `signoff run --release`. The base's flow from an empty build folder (`make gds picture`) took 81 minutes on this machine this time.
 * Sign-off adds the specification's macro power (3 and 1.5 mW) to the stand-in macros' own Liberty power (2.9 mW of clock-pin energy and 0.13 mW of leakage), so IR drop and power are analysed at two and three times the stated macro power. The figures above carry that count.
 * CI took 32.5 minutes from an empty build folder on this machine (`.ci/run` at commit 36191ec's scripts, run here), against the aim of 20 and 46 before. Global placement alone takes 22.7 minutes, 12 routability iterations for a 2% gain in congestion; capping them changes the placement of the base, so it waits for a run that is not meant to become the base.
 * A full `make signoff` of the base takes about 4.5 hours at 12 threads and needs 44 GB at its peak in detailed routing (runs/p10_full_run.rst); with the ECO revision to come, the six-hour budget is not yet shown.

@@ -588,7 +588,7 @@ ECO revision
 
 The ECO revision closes the block at 890 ps by timing ECO on a copy of the base's final database, with RTL, outline, pins, macro placement, power grid and clock tree structure frozen. The SDC is the base's, read with ``core_period`` at 890, so the lane and status budgets shrink with the period (40% is 356 ps) while the 27.75 ps of setup uncertainty and 8 ps of hold uncertainty stay. The revision has a sign-off configuration of its own, ``signoff/dapitan_frm_eco.toml`` (``dapitan_frm-eco``), with the same limits, a goal of ``period_ns`` at most 0.890, and a ``[frozen]`` table that compares the final database with the base's for ports, pins, pin order, outline, clock tree and logic, and for the power layers V7 to M9.
 
-The database is changed in rounds, each a script in eco/ that make runs on a copy of the previous round's database (eco/eco.mk). A round may resize cells, swap threshold flavours, swap like pins and add buffers. It touches at most 3% of the base's instances, which is 2,932 of 97,735 with taps, fill and other physical cells left out, and moves no cell more than 5 um. Every cell with a pin on a clock net stays as it is, flops included, because the clock tree is frozen and the SDC takes the port budgets from the mean clock arrival at the registers, which a flop's threshold flavour moves through its clock pin capacitance.
+The database is changed in rounds, each a script in eco/ that make runs on a copy of the previous round's database (eco/eco.mk). A round may resize cells, swap threshold flavours, swap like pins and add buffers. It touches at most 3% of the base's instances, which is 2,932 of 97,735 with taps, fill and other physical cells left out, and moves no cell more than 5 um. Tree buffers and clock gates stay as they are, because the clock tree is frozen. A register's threshold flavour changes its clock pin capacitance, which moves the mean clock arrival from which the SDC takes the port budgets, so rounds 1 and 2 leave every register alone, and round 3 swaps a register only where the reference registers and the mean arrival stay within 0.01 ps.
 
 .. list-table::
    :header-rows: 1
@@ -602,5 +602,8 @@ The database is changed in rounds, each a script in eco/ that make runs on a cop
    * - 2 (eco/round2.tcl)
      - sizing, pin swaps and buffering on the paths under 5 ps of setup slack, LVT first and SLVT after, then hold repair with delay cells at a 3 ps margin; new and resized cells are legalised within 4 um across and 1 um up or down while every other cell stays in place
      - the nets of every touched cell, with the post-route ECO stage's procedures (flow/eco_route.tcl)
+   * - 3 (eco/round3.tcl)
+     - threshold swaps of registers and cells on the paths under 3 ps of setup slack at SS, tried one at a time and kept where they lower the shortfall against that margin, then hold repair with HB delay cells only at a 2 ps margin, with scan_en and scan_mode free
+     - the nets of new cells and the nets whose pins changed; swapped cells and rewired registers keep their wires
 
 scripts/check_eco_round.tcl compares each round's database with its input and counts cells added, removed, resized, swapped, moved and rewired (a pin on another net), with the largest move, against the two bounds. Each round is then proven equivalent with the synthesis netlist and compared with the RTL by sign-off, and signed off again as a whole. The rounds and their figures are recorded in runs/.

@@ -98,6 +98,14 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0
      - 0 router markers; GDS clean on 120 of 600 windows; SIGNOFF PASS
      - 13,961 routed (sign-off)
+   * - ECO revision at 890 ps (rounds 1 to 3 on a rebuild of p10)
+     - three ECO rounds (168 swaps, 3 resized, 1 hold cell, 20 nets routed again), GDS and a whole sign-off run (SIGNOFF PASS)
+     - +4.1 routed and extracted, in sign-off at 890 ps (the rounds' own figure +4.65)
+     - 0
+     - +2.6 at FF, +8.4 at TT, +8.8 at SS (sign-off)
+     - 0
+     - 0 router markers after each round's route; GDS clean on 120 of 600 windows; SIGNOFF PASS
+     - 13,961 routed (sign-off)
 
 The pages:
 
@@ -124,4 +132,4 @@ The pages:
 * p10_full_run.rst: every stage again with the scan_in buffers and the SDC read on each stage's parasitics, the run time and memory of each stage, and p10's sign-off.
 * eco_round1_p09_trial.rst: a trial of the first ECO round (threshold swaps) at 890 ps on a copy of p09, before the base was signed off.
 * eco_budget_p10.rst: the signed-off base p10 timed at 890 ps, the slack histogram, the failing paths by unit and the plan of rounds; it supersedes the budget and the round-1 trial on p09.
-* eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps at 890 ps), and what has not run.
+* eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps; round 3: 4 cells touched, +4.65 ps at 890 ps), the ECO revision's sign-off, and what has not run.

@@ -8,7 +8,7 @@ The picture is drawn from the final DEF of run p10 by flow/floorplan_picture.py:
 
 ## Targets and results
 
-Base revision at 925 ps. The figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv in the same commit as this README, unless the row says otherwise. The ECO revision's figures come from its rounds on a rebuild of the base by `make` at commit d454034, whose post-route stage reported p10's figures again, with the round scripts of the commit of this README (runs/eco_rounds.rst).
+Base revision at 925 ps. The figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv in the same commit as this README, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`) in the same commit as this README. Its rounds ran by `make eco-rounds` on a rebuild of the base by `make` (the layout scripts of commit d454034, whose post-route stage reported p10's figures again), with the round scripts of commit 99ff9fa (runs/eco_rounds.rst).
 
 | target | specification | base, measured | from |
 |---|---|---|---|
@@ -31,15 +31,17 @@ Base revision at 925 ps. The figures come from run p10, built by `make` with the
 | DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | sign-off of p10 |
 | power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | sign-off of p10 |
 | scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS at SS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | missed: -3.24 ps, TNS -3.2 ps, 1 endpoint, after two rounds (-11.97 ps on the base before any round) | rounds' own timing after route and extraction, runs/eco_rounds.rst |
-| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.26, +8.46, +2.98 ps | the same |
-| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped; round 2: 3 resized, 2 rewired; nothing moved | `scripts/check_eco_round.tcl`, PASS on both |
-| ECO revision, SLVT share | at most 25% | 0.68% (668 of 97,711) | round 2's figures |
-| ECO revision, sign-off | SIGNOFF PASS | not yet: the whole run on round 2 was started and had not ended at this commit | runs/eco_rounds.rst |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | sign-off of round 3 |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | sign-off of round 3 |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | `scripts/check_eco_round.tcl`, PASS on each round |
+| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | sign-off of round 3 |
+| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | `make eco-check-vt` |
+| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | sign-off of round 3 |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | sign-off of round 3 |
 
 ## Status
 
-The base revision is signed off: the whole `signoff` run on run p10's filled database ends in SIGNOFF PASS (28 checks passed, none open; runs/p10_full_run.rst), and the project's own checks pass on the same database. p10 was built by `make` with the layout scripts of commit 68169ff. Since then only the ECO stage changed (its unchanged copy now takes the current date), which leaves the database as it is. The ECO revision at 890 ps is not done yet.
+The base revision is signed off: the whole `signoff` run on run p10's filled database ends in SIGNOFF PASS (28 checks passed, none open; runs/p10_full_run.rst), and the project's own checks pass on the same database. p10 was built by `make` with the layout scripts of commit 68169ff. Since then only the ECO stage changed (its unchanged copy now takes the current date), which leaves the database as it is. The ECO revision at 890 ps is signed off too: three ECO rounds on a rebuild of the base's database, run by `make eco-rounds`, and the whole `signoff` run of `signoff/dapitan_frm_eco.toml` on round 3's database ends in SIGNOFF PASS (29 checks passed, none open; runs/eco_rounds.rst). Release 1.0 has not been made.
 
 The RTL was frozen at commit 7444575, and with it the outline and the pins (core 194.94 x 292.68 um, die 196.02 x 293.76 um). That freeze fixed RTL, outline and pins only. The base's netlist freeze happens at its sign-off: the macro placement, the power grid and the clock tree structure then join the RTL, outline and pins, and the ECO revision starts from that database.
 
@@ -54,17 +56,18 @@ Closed:
 * The project's own checks on p10's final database, each seen to fail on a bad input: floorplan and scan targets, SLVT share, port-register skew and insertion delay, scan-shift simulation of all 16 chains and the four-state reset check. All pass on p10.
 * IR drop: p09's 3.30% on VSS was split by layer (two thirds in the M8 and M9 mesh, already at the kit's widest straps) and traced to the bump model, which left VSS 15 bumps against VDD's 24. The model now centres the joint bump lattice on the die, which the integration notes ask of chip integration (runs/p09_ir_split.rst).
 * ECO budget at 890 ps taken on p09 (runs/eco_budget_p09.rst) and the round-bounds check (`scripts/check_eco_round.tcl`), seen to fail on a 6 um move and on too many instances.
+* The ECO revision at 890 ps: ECO budget on p10 (runs/eco_budget_p10.rst), then three rounds within the bounds of 3% of the instances and 5 um. Round 1 swapped 164 cells to SLVT (-11.97 to -5.13 ps), round 2 resized 3 cells and swapped the pins of 2 (-3.24 ps after its route), and round 3 swapped the RVT capture flop of the last failing path to LVT and one buffer to SLVT, with one HB delay cell for the hold that the faster flop cost its scan neighbour (+4.65 ps after its route). Sign-off of round 3 passes every check at 890 ps (+4.1 ps setup, +2.6 ps hold at FF, IR 1.66% and 1.81%).
+* The ECO revision's hand-off views (`make eco-views`) and own checks (`make eco-own-checks`: SLVT share, port-register skew on sign-off's parasitics, scan-shift simulation of all 16 chains), all passing on round 3's database.
 
 Open:
 
-* Nothing is open for the base revision in sign-off.
-* The ECO revision at 890 ps is not closed. Two rounds ran by `make eco-rounds` on a rebuild of the base: round 1 (164 threshold swaps) took setup at SS from -11.97 to -5.13 ps, and round 2 (3 cells resized, 2 pin swaps, 18 nets routed again) to -3.24 ps on one endpoint, `host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`; both rounds pass the round check. Round 2 expected +4.69 ps on placement estimates, and the 8 ps gap to the routed figure is not yet in its margin. A third attempt (buffering of the launch side and the long nets) has not run, nor has a whole sign-off run ended on either round; the ECO revision's views and own checks have not run either (runs/eco_rounds.rst).
-* The ECO sign-off runs power at the revision's own period: sign-off adds `+period_ns` from design.json's first clock (the base's 0.925 ns) after the configuration's workload plusargs, so the configuration names `+period_ns=0.890` first, and the bench takes the first. Power on the base's database with that workload: 190.47 mW (`--only power`). An earlier round-1 sign-off had failed power and IR on a workload at 925 ps.
-* The post-route ECO route is now run in a session of its own (eco/reroute.tcl): in the round's own session, with about 8 GB of timing data, the router was killed at 46.6 GB on this machine's 47 GB without swap. Alone it peaked at 43.3 GB and took 28 minutes for 18 nets, since its first passes sweep the whole die.
-* Release 1.0 has not run: no `make signoff` from a clean checkout of both revisions, and no `signoff run --release`. The base's flow from an empty build folder (`make gds picture`) took 81 minutes on this machine this time.
+* Nothing is open in sign-off for either revision.
+* The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.
+* An ECO round's detailed route needs about 43 GB on this machine's 47 GB without swap, since its first passes sweep the whole die, so it runs in a session of its own (eco/reroute.tcl), and nothing memory-heavy may run beside it. Round 2's 18 nets and round 3's 2 nets took 28 and 32 minutes.
+* The frozen check counts 148 nets rerouted against the base, where the rounds routed 20 again; the difference was not traced (runs/eco_rounds.rst).
+* Release 1.0 has not been made: no `make signoff` from a clean checkout with an empty build folder has run since round 3 was added, and no `signoff run --release` on either configuration. Its steps ran one by one on this machine (base flow 81 minutes, rounds 1 to 3 about 105 minutes, the ECO sign-off 37 minutes beside its views), so the six-hour budget of `make signoff` is expected to hold, but it is not shown.
 * Sign-off adds the specification's macro power (3 and 1.5 mW) to the stand-in macros' own Liberty power (2.9 mW of clock-pin energy and 0.13 mW of leakage), so IR drop and power are analysed at two and three times the stated macro power. The figures above carry that count.
 * CI took 32.5 minutes from an empty build folder on this machine (`.ci/run` at commit 36191ec's scripts, run here), against the aim of 20 and 46 before. Global placement alone takes 22.7 minutes, 12 routability iterations for a 2% gain in congestion; capping them changes the placement of the base, so it waits for a run that is not meant to become the base.
-* A full `make signoff` of the base takes about 4.5 hours at 12 threads and needs 44 GB at its peak in detailed routing (runs/p10_full_run.rst); with the ECO revision to come, the six-hour budget is not yet shown.
 * The cell count is nearly twice the estimate of 48,000, which is listed in the specification (Sizes).
 * The protocol models have known weaknesses, listed in the protocol model document (Known weaknesses): among them, the cycle model's two transmitters share their ack, NAK and timer procedures, and the cycle model has no liveness check.
 * The exception-counting script undercounts `shift`, because the kit's clock-gate view drops the rising clock edge when the test enable is held (specification, Timing exceptions); sign-off's own count stands.
@@ -81,6 +84,6 @@ The test command, as CI runs it, is:
 
 It runs `make ci`: the reference-model check, a four-state Icarus simulation in which no control output is unknown after reset (`make reset-check`), `signoff` on lock, design, bench, coverage and mutants, the flow from synthesis through the place stage, and then side by side the flow's checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies), the floorplan and scan targets, and `signoff --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the hand-off views beside the whole `signoff` command (into build/signoff/full), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make picture`, `make views`, `make bench`. The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log.
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make picture`, `make views`, `make bench`. The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log.
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep flow results between checkouts. A stage reruns when the content of its inputs changes.

@@ -257,6 +257,9 @@ Not run or not checked
   their wires.
 * Round 3 repairs hold in one session with all three corners loaded, where sign-off times one corner at a time.
   Its hold at FF after the route (+2.62 ps) equals sign-off's, so no corner's figure was seen to mix.
+* The round scripts repeat some code: round 3's faster-flavour lookup is round 1's, and its edit summary and
+  route steps are round 2's. They move to eco/paths.tcl at the next rebuild, since changing rounds 1 and 2 now
+  would leave the signed-off database without the scripts that made it.
 * Release 1.0: no ``make signoff`` from a clean checkout with an empty build folder has run with round 3, and no
   ``signoff run --release`` on either configuration. The steps ran here one by one on this machine: base flow
   81 minutes, rounds 1 to 3 about 105 minutes (two detailed routes of about 30 minutes each), the ECO revision's

@@ -240,8 +240,8 @@ after it (``make eco-own-checks``):
                              on sign-off's parasitics
    scan_shift: PASS          16 chains, 15 x 824 or 825 and 1 x 73 flops
 
-The clock-tree check's 21.7 ps at SS lies below the 25.0 ps that the README gives for p10; that difference was not
-traced.
+The same check on the base's rebuild reads 21.2 ps at SS, so the revisions differ by 0.5 ps there. p10's
+recorded 25.0 ps was read earlier, and the gap between that reading and today's check was not traced.
 
 Not run or not checked
 ----------------------

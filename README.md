@@ -18,7 +18,7 @@ Base revision at 925 ps. The figures come from run p10, built by `make` with the
 | forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | bench `workload`, sign-off of p10 |
 | setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | sign-off of p10 |
 | hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | sign-off of p10 |
-| port registers within 30 ps of their mean | at every corner | 25.0 ps at SS, 23.7 ps at TT, 23.0 ps at FF (sign-off: 32.1 ps at SS against its 46.25 ps) | `make check-clock-tree` with sign-off's SPEF, sign-off of p10 |
+| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
 | static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | sign-off of p10 |
 | SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | `make check-vt` on p10 |
 | utilisation | 52% | 51.98% placed | floorplan check on p10 |
@@ -41,7 +41,7 @@ Base revision at 925 ps. The figures come from run p10, built by `make` with the
 
 ## Status
 
-The base revision is signed off: the whole `signoff` run on run p10's filled database ends in SIGNOFF PASS (28 checks passed, none open; runs/p10_full_run.rst), and the project's own checks pass on the same database. p10 was built by `make` with the layout scripts of commit 68169ff. Since then only the ECO stage changed (its unchanged copy now takes the current date), which leaves the database as it is. The ECO revision at 890 ps is signed off too: three ECO rounds on a rebuild of the base's database, run by `make eco-rounds`, and the whole `signoff` run of `signoff/dapitan_frm_eco.toml` on round 3's database ends in SIGNOFF PASS (29 checks passed, none open; runs/eco_rounds.rst). Release 1.0 has not been made.
+The base revision is signed off: the whole `signoff` run on run p10's filled database ends in SIGNOFF PASS (28 checks passed, none open; runs/p10_full_run.rst), and the project's own checks pass on the same database. p10 was built by `make` with the layout scripts of commit 68169ff. Since then only the ECO stage changed (its unchanged copy now takes the current date), which leaves the database as it is. The ECO revision at 890 ps is signed off too: three ECO rounds on a rebuild of the base's database, run by `make eco-rounds`, and the whole `signoff` run of `signoff/dapitan_frm_eco.toml` on round 3's database ends in SIGNOFF PASS (29 checks passed, none open; runs/eco_rounds.rst). The base's whole `signoff` run was repeated on this rebuild and again ends in SIGNOFF PASS (29 checks passed, its figures equal to p10's record: setup +15.6 ps, hold +3.3 ps at FF, IR 1.62% and 1.76%), and the base's views and own checks pass on it too. Release 1.0 has not been made.
 
 The RTL was frozen at commit 7444575, and with it the outline and the pins (core 194.94 x 292.68 um, die 196.02 x 293.76 um). That freeze fixed RTL, outline and pins only. The base's netlist freeze happens at its sign-off: the macro placement, the power grid and the clock tree structure then join the RTL, outline and pins, and the ECO revision starts from that database.
 

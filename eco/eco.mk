@@ -79,3 +79,32 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.sh
 eco-views: $(call view_files,$(ECO_DIR))
 $(eval $(call view_rules,$(ECO_DIR),$(ECO_PERIOD)))
 views: base-views eco-views
+
+# nets whose wiring differs between the base's and the ECO revision's final DEF, split into those that the
+# rounds routed again (from their logs) and those that the detailed router changed beside them
+.PHONY: eco-rerouted rerouted-cases
+eco-rerouted: $(ECO_DIR)/rerouted_nets.rpt
+
+$(ECO_DIR)/rerouted_nets.rpt: $(ECO_DIR)/final.odb $(FLOW_DIR)/final.odb scripts/rerouted_nets.py
+	python3 scripts/rerouted_nets.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def \
+	  $(foreach round,$(eco_rounds),$(wildcard $(ECO_DIR)/round$(round).log $(ECO_DIR)/round$(round)_route.log)) \
+	  > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@head -11 $@
+
+# the report on small cases: one that it reads, and three that it must refuse (a net entry without its ';',
+# a round log that names a net that neither file has, a missing log)
+rerouted-cases:
+	@mkdir -p build/rerouted_cases
+	python3 scripts/rerouted_nets.py tests/cases/rerouted_nets/before.def tests/cases/rerouted_nets/after.def \
+	  tests/cases/rerouted_nets/round.log > build/rerouted_cases/good.rpt
+	grep -qx 'routed by a round	a' build/rerouted_cases/good.rpt
+	grep -qx 'taper flags only	clk_leaf' build/rerouted_cases/good.rpt
+	grep -qx 'clock, non-default rule	clk_trunk' build/rerouted_cases/good.rpt
+	sed 's/( 500 200 ) ( 800 \* ) ;/( 500 200 ) ( 800 * )/' tests/cases/rerouted_nets/after.def > build/rerouted_cases/broken.def
+	! python3 scripts/rerouted_nets.py tests/cases/rerouted_nets/before.def build/rerouted_cases/broken.def
+	! python3 scripts/rerouted_nets.py tests/cases/rerouted_nets/before.def tests/cases/rerouted_nets/after.def \
+	  tests/cases/rerouted_nets/unknown_net.log
+	! python3 scripts/rerouted_nets.py tests/cases/rerouted_nets/before.def tests/cases/rerouted_nets/after.def \
+	  build/rerouted_cases/no_such.log
+	@echo "rerouted-cases: PASS"

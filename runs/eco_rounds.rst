@@ -222,9 +222,63 @@ It took 37 minutes on this machine beside the ECO revision's views, and ends:
    * - DRC, LVS, routing
      - DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged), LVS clean, routing clean
 
-The frozen check counts 148 rerouted nets where the rounds routed 20 again (18 in round 2, 2 in round 3). The
-difference was not traced; the detailed router's passes over the die may have changed wires of neighbouring
-nets while clearing its markers, and the check compares every net's wires with the base's.
+The frozen check counts 148 rerouted nets where the rounds routed 20 again (18 in round 2, 2 in round 3).
+``make eco-rerouted`` (scripts/rerouted_nets.py) compares the wiring of every net in the base's and the ECO
+revision's final DEF, and sorts the nets that differ by the rounds' logs and by the nets' kind. On the databases
+of this sign-off it finds the same 148:
+
+.. code-block:: text
+
+   nets: 99200 before, 99201 after; wiring changed or new: 148
+   nets that the rounds routed again: 20
+   nets with a non-default rule before: 80
+     routed by a round: 19
+     new: 1                      (net16116, round 3's hold cell)
+     taper flags only: 11
+     clock, non-default rule: 69
+     clock: 5
+     signal: 43
+
+All 80 clock nets with a non-default rule (the trunk nets of the trees) differ from the base: 11 only lost the
+TAPER flag of their pin segments, and 69 were drawn again. The same script, run for this trace on DEF files
+written from round 1's and round 2's databases (by hand, not a make target), splits the changes by round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route
+     - nets changed
+     - routed by the round
+     - trunk nets (taper flags only)
+     - other clock nets
+     - signal nets
+   * - round 1 (swaps only, no route)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - round 2
+     - 119
+     - 18
+     - 80 (11)
+     - 3
+     - 18
+   * - round 3
+     - 98
+     - 2 (1 new)
+     - 69 (33)
+     - 2
+     - 25
+
+So each detailed route on the routed database draws the clock trunk nets again, wherever its edit lies: round 3
+edited two nets far from the counters, and the counters' gated-clock trunks (x 70 to 96 um, y 200 to 292 um)
+changed again. Of the 43 signal nets, 37 changed more than 5 um away from every edited net's wiring, and each of
+those 37 lies within 5 um of a clock net's changed wiring; the other 6 lie beside the edited nets. Why the router
+takes up the trunk nets was not traced inside the router. What was read of the effect: the frozen check's clock
+tree and V7-to-M9 items pass, the port-register skew at SS moves from 21.2 ps (base) to 21.7 ps (ECO revision),
+and DRC and routing of the ECO revision are clean. Holding those wires would take routing the edited nets beside
+the others held as special wiring (the method that the sign-off tool's help on closing gives under ECOs), which no round here does.
 
 Sign-off's worst setup endpoint is the round's own, ``u_h2c_tx.tx_data[27]_reg/D`` from ``cable_tx_ready``, at
 +4.14 ps against the round's +4.65 ps. Hold at FF agrees with the round's +2.62 ps.

@@ -64,7 +64,7 @@ Open:
 * Nothing is open in sign-off for either revision.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.
 * An ECO round's detailed route needs about 43 GB on this machine's 47 GB without swap, since its first passes sweep the whole die, so it runs in a session of its own (eco/reroute.tcl), and nothing memory-heavy may run beside it. Round 2's 18 nets and round 3's 2 nets took 28 and 32 minutes.
-* The frozen check counts 148 nets rerouted against the base, where the rounds routed 20 again; the difference was not traced (runs/eco_rounds.rst).
+* The frozen check counts 148 nets rerouted against the base, where the rounds routed 20 again. `make eco-rerouted` traced the difference to the detailed router: each round's route drew the clock trees' 80 trunk nets (non-default rule) again wherever the edit lay, along with 5 other clock nets and 43 signal nets, 37 of them beside the changed trunks (runs/eco_rounds.rst). The clock tree's structure is unchanged and its skew at SS moved from 21.2 to 21.7 ps, but its trunk wiring is not the base's. Why the router takes up those nets was not traced inside it.
 * Release 1.0 has not been made: no `make signoff` from a clean checkout with an empty build folder has run since round 3 was added, and no `signoff run --release` on either configuration. Its steps ran one by one on this machine (base flow 81 minutes, rounds 1 to 3 about 105 minutes, the ECO sign-off 37 minutes beside its views), so the six-hour budget of `make signoff` is expected to hold, but it is not shown.
 * Sign-off adds the specification's macro power (3 and 1.5 mW) to the stand-in macros' own Liberty power (2.9 mW of clock-pin energy and 0.13 mW of leakage), so IR drop and power are analysed at two and three times the stated macro power. The figures above carry that count.
 * CI took 32.5 minutes from an empty build folder on this machine (`.ci/run` at commit 36191ec's scripts, run here), against the aim of 20 and 46 before. Global placement alone takes 22.7 minutes, 12 routability iterations for a 2% gain in congestion; capping them changes the placement of the base, so it waits for a run that is not meant to become the base.
@@ -84,6 +84,6 @@ The test command, as CI runs it, is:
 
 It runs `make ci`: the reference-model check, a four-state Icarus simulation in which no control output is unknown after reset (`make reset-check`), `signoff` on lock, design, bench, coverage and mutants, the flow from synthesis through the place stage, and then side by side the flow's checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies), the floorplan and scan targets, and `signoff --early` on the placed database.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make picture`, `make views`, `make bench`. The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log.
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`. The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log.
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep flow results between checkouts. A stage reruns when the content of its inputs changes.

@@ -167,4 +167,4 @@ Each corner's timing view is written in a session with only that corner loaded a
      - the last ECO round's database on a copy of the base's
      - ``build/eco/views/``, ``build/eco/final.gds``
 
-The two sets must not be mixed. The LEF, pins and outline are the same, but cell sizes, threshold flavours and buffers differ, and so do the netlists, parasitics and timing models. The README lists what each revision's sign-off gave and what is still open.
+The two sets must not be mixed. The LEF, pins and outline are the same, but cell sizes, threshold flavours and buffers differ, and so do the netlists, parasitics and timing models. The clock tree has the same cells and connections in both, but the ECO rounds' detailed routes drew its trunk nets again, so its wiring differs from the base's and the port registers' spread at SS is 21.7 ps against the base's 21.2 ps. The README lists what each revision's sign-off gave and what is still open.

@@ -106,6 +106,14 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0
      - 0 router markers after each round's route; GDS clean on 120 of 600 windows; SIGNOFF PASS
      - 13,961 routed (sign-off)
+   * - release 1.0 (``make signoff`` from a clean checkout of 561bc32, both revisions)
+     - every stage of the base, rounds 1 to 3, views, both sign-off runs (SIGNOFF PASS) and the own checks, in 4 h 15 min; both databases byte for byte as signed off
+     - +15.6 (base, 925 ps) and +4.1 (ECO, 890 ps), in sign-off
+     - 0 and 0
+     - +3.3 and +2.6 at FF (sign-off)
+     - 0
+     - 0 router markers; GDS clean on 120 of 600 windows; SIGNOFF PASS on both
+     - 13,961 routed (sign-off)
 
 The pages:
 
@@ -132,4 +140,5 @@ The pages:
 * p10_full_run.rst: every stage again with the scan_in buffers and the SDC read on each stage's parasitics, the run time and memory of each stage, and p10's sign-off.
 * eco_round1_p09_trial.rst: a trial of the first ECO round (threshold swaps) at 890 ps on a copy of p09, before the base was signed off.
 * eco_budget_p10.rst: the signed-off base p10 timed at 890 ps, the slack histogram, the failing paths by unit and the plan of rounds; it supersedes the budget and the round-1 trial on p09.
+* release_1.0.rst: ``make signoff`` from a clean checkout, its times, the byte-for-byte comparison with the signed-off databases, the check of every README figure, and the ``--release`` runs of both configurations.
 * eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps; round 3: 4 cells touched, +4.65 ps at 890 ps), the ECO revision's sign-off, and what has not run.

@@ -295,7 +295,9 @@ after it (``make eco-own-checks``):
    scan_shift: PASS          16 chains, 15 x 824 or 825 and 1 x 73 flops
 
 The same check on the base's rebuild reads 21.2 ps at SS, so the revisions differ by 0.5 ps there. p10's
-recorded 25.0 ps was read earlier, and the gap between that reading and today's check was not traced.
+recorded 25.0 ps is the check's line for the ``*_tx_ready`` fanout registers, which it reports beside the port
+registers and does not hold to their limit (25.0, 23.7 and 23.0 ps on the base at SS, TT and FF, exactly p10's
+three figures; runs/release_1.0.rst).
 
 Not run or not checked
 ----------------------
@@ -314,7 +316,5 @@ Not run or not checked
 * The round scripts repeat some code: round 3's faster-flavour lookup is round 1's, and its edit summary and
   route steps are round 2's. They move to eco/paths.tcl at the next rebuild, since changing rounds 1 and 2 now
   would leave the signed-off database without the scripts that made it.
-* Release 1.0: no ``make signoff`` from a clean checkout with an empty build folder has run with round 3, and no
-  ``signoff run --release`` on either configuration. The steps ran here one by one on this machine: base flow
-  81 minutes, rounds 1 to 3 about 105 minutes (two detailed routes of about 30 minutes each), the ECO revision's
-  sign-off 37 minutes, so the whole of ``make signoff`` is expected to fit in six hours, but that is not shown.
+* Release 1.0 has since been made: ``make signoff`` from a clean checkout rebuilt the rounds' databases byte for
+  byte in 4 h 15 min, and both configurations were run with ``--release`` (runs/release_1.0.rst).

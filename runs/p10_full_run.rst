@@ -189,9 +189,17 @@ stopped, and a second whole run (``signoff run signoff/dapitan_frm.toml --out bu
 The project's own checks on the same database: ``check-vt`` PASS (SLVT 0.52%, 505 of 97,711 cells, 6 RVT),
 ``check-floorplan`` passed (utilisation 51.98%, aspect 1.4986, pins 521, 521, 104 and 36, 17 M7 stripes, 12,434
 scan flops), ``reset-check`` pass, ``scan-shift`` PASS on all 16 chains, and ``check-clock-tree`` PASS with
-sign-off's SPEF (port registers within 25.0 ps of their mean at SS, 23.7 ps at TT and 23.0 ps at FF). The
+sign-off's SPEF (port registers within 25.0 ps of their mean at SS, 23.7 ps at TT and 23.0 ps at FF; see the
+correction below). The
 hand-off views were built from p10 (``make views``, 26 minutes beside the sign-off run).
 
 With this run the base revision is signed off, and its netlist is frozen: the macro placement, the power
 grid and the clock tree structure join the RTL, outline and pins, and the ECO revision starts from p10's
 final database.
+
+Correction: the three skew figures above are the clock-tree check's line for the fanout registers of the
+``*_tx_ready`` inputs (``ready_deviation_ps``), which the check reports beside the port registers and does not hold
+to their limit. The port registers' own line (``late_port_deviation_ps``) reads 21.2, 21.0 and 21.3 ps on the
+rebuild of this database for release 1.0, whose sign-off figures equal this run's record and whose
+``*_tx_ready`` line gives 25.0, 23.7 and 23.0 ps (runs/release_1.0.rst). p10's own database was not kept, so the
+two were not compared byte for byte.

@@ -6,9 +6,11 @@
 
 The picture is drawn from the final DEF of run p10 by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the pin groups on each edge and the reserved M7 stripes.
 
+Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst). What stays open, and why, is listed under Status.
+
 ## Targets and results
 
-Base revision at 925 ps. The figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv in the same commit as this README, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`) in the same commit as this README. Its rounds ran by `make eco-rounds` on a rebuild of the base by `make` (the layout scripts of commit d454034, whose post-route stage reported p10's figures again), with the round scripts of commit 99ff9fa (runs/eco_rounds.rst).
+Base revision at 925 ps. The figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees.
 
 | target | specification | base, measured | from |
 |---|---|---|---|
@@ -41,7 +43,9 @@ Base revision at 925 ps. The figures come from run p10, built by `make` with the
 
 ## Status
 
-The base revision is signed off: the whole `signoff` run on run p10's filled database ends in SIGNOFF PASS (28 checks passed, none open; runs/p10_full_run.rst), and the project's own checks pass on the same database. p10 was built by `make` with the layout scripts of commit 68169ff. Since then only the ECO stage changed (its unchanged copy now takes the current date), which leaves the database as it is. The ECO revision at 890 ps is signed off too: three ECO rounds on a rebuild of the base's database, run by `make eco-rounds`, and the whole `signoff` run of `signoff/dapitan_frm_eco.toml` on round 3's database ends in SIGNOFF PASS (29 checks passed, none open; runs/eco_rounds.rst). The base's whole `signoff` run was repeated on this rebuild and again ends in SIGNOFF PASS (29 checks passed, its figures equal to p10's record: setup +15.6 ps, hold +3.3 ps at FF, IR 1.62% and 1.76%), and the base's views and own checks pass on it too. Release 1.0 has not been made.
+Release 1.0 is commit 84f48b0 (tag `release-1.0`), and both revisions are signed off in it. `make signoff` ran once from a clean checkout of commit 561bc32 with an empty build folder, in 4 h 15 min on this machine: it rebuilt the base and the ECO revision byte for byte as they were signed off, both whole `signoff` runs ended in SIGNOFF PASS (28 and 29 checks passed, every figure equal to the ones below), and the own checks of both revisions passed. `signoff run --release` then ran on both configurations in this working copy at commit 84f48b0, on that rebuild: SIGNOFF PASS on both, 29 checks passed on the base and 30 on the ECO revision, none open, the lock check passing in both (runs/release_1.0.rst). Between 561bc32 and 84f48b0 only documents, the rerouted-nets report and its make targets changed, none of them read by the flow or by sign-off.
+
+The base revision at 925 ps was first signed off on run p10 (SIGNOFF PASS, 28 checks passed, none open; runs/p10_full_run.rst). The ECO revision at 890 ps comes from three ECO rounds on a copy of the base's final database, run by `make eco-rounds`, and the whole `signoff` run of `signoff/dapitan_frm_eco.toml` on round 3's database ends in SIGNOFF PASS (29 checks passed, none open; runs/eco_rounds.rst).
 
 The RTL was frozen at commit 7444575, and with it the outline and the pins (core 194.94 x 292.68 um, die 196.02 x 293.76 um). That freeze fixed RTL, outline and pins only. The base's netlist freeze happens at its sign-off: the macro placement, the power grid and the clock tree structure then join the RTL, outline and pins, and the ECO revision starts from that database.
 
@@ -58,6 +62,8 @@ Closed:
 * ECO budget at 890 ps taken on p09 (runs/eco_budget_p09.rst) and the round-bounds check (`scripts/check_eco_round.tcl`), seen to fail on a 6 um move and on too many instances.
 * The ECO revision at 890 ps: ECO budget on p10 (runs/eco_budget_p10.rst), then three rounds within the bounds of 3% of the instances and 5 um. Round 1 swapped 164 cells to SLVT (-11.97 to -5.13 ps), round 2 resized 3 cells and swapped the pins of 2 (-3.24 ps after its route), and round 3 swapped the RVT capture flop of the last failing path to LVT and one buffer to SLVT, with one HB delay cell for the hold that the faster flop cost its scan neighbour (+4.65 ps after its route). Sign-off of round 3 passes every check at 890 ps (+4.1 ps setup, +2.6 ps hold at FF, IR 1.66% and 1.81%).
 * The ECO revision's hand-off views (`make eco-views`) and own checks (`make eco-own-checks`: SLVT share, port-register skew on sign-off's parasitics, scan-shift simulation of all 16 chains), all passing on round 3's database.
+* Release 1.0 (commit 84f48b0): `make signoff` from a clean checkout with an empty build folder rebuilt both revisions byte for byte as signed off in 4 h 15 min, with every README figure equal, and `signoff run --release` passes on both configurations (runs/release_1.0.rst).
+* The gap between p10's recorded 25.0 ps of port-register skew and the 21.2 ps read since: p10's record quoted the clock-tree check's line for the `*_tx_ready` fanout registers, which read 25.0, 23.7 and 23.0 ps again on the release rebuild (runs/p10_full_run.rst, correction).
 
 Open:
 
@@ -65,7 +71,7 @@ Open:
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.
 * An ECO round's detailed route needs about 43 GB on this machine's 47 GB without swap, since its first passes sweep the whole die, so it runs in a session of its own (eco/reroute.tcl), and nothing memory-heavy may run beside it. Round 2's 18 nets and round 3's 2 nets took 28 and 32 minutes.
 * The frozen check counts 148 nets rerouted against the base, where the rounds routed 20 again. `make eco-rerouted` traced the difference to the detailed router: each round's route drew the clock trees' 80 trunk nets (non-default rule) again wherever the edit lay, along with 5 other clock nets and 43 signal nets, 37 of them beside the changed trunks (runs/eco_rounds.rst). The clock tree's structure is unchanged and its skew at SS moved from 21.2 to 21.7 ps, but its trunk wiring is not the base's. Why the router takes up those nets was not traced inside it.
-* Release 1.0 has not been made: no `make signoff` from a clean checkout with an empty build folder has run since round 3 was added, and no `signoff run --release` on either configuration. Its steps ran one by one on this machine (base flow 81 minutes, rounds 1 to 3 about 105 minutes, the ECO sign-off 37 minutes beside its views), so the six-hour budget of `make signoff` is expected to hold, but it is not shown.
+* The ECO round scripts repeat some code (round 3's faster-flavour lookup is round 1's, its edit summary and route steps round 2's). Moving it into eco/paths.tcl changes the scripts that made the signed-off database and reruns every round, so it waits for the next revision (runs/eco_rounds.rst).
 * Sign-off adds the specification's macro power (3 and 1.5 mW) to the stand-in macros' own Liberty power (2.9 mW of clock-pin energy and 0.13 mW of leakage), so IR drop and power are analysed at two and three times the stated macro power. The figures above carry that count.
 * CI took 32.5 minutes from an empty build folder on this machine (`.ci/run` at commit 36191ec's scripts, run here), against the aim of 20 and 46 before. Global placement alone takes 22.7 minutes, 12 routability iterations for a 2% gain in congestion; capping them changes the placement of the base, so it waits for a run that is not meant to become the base.
 * The cell count is nearly twice the estimate of 48,000, which is listed in the specification (Sizes).

@@ -133,3 +133,70 @@ proc total {endpoints} {
   }
   return $sum
 }
+
+# a round's bound: 3% of the base's instances, taps, fill, decap and other physical cells left out
+proc round_bound {figures} {
+  set base_instances [dict get $figures instances]
+  if {[info exists ::env(ECO_BASE_DB)]} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(ECO_BASE_DB)
+    set base_instances [lindex [census [[$base_db getChip] getBlock]] 0]
+    odb::dbDatabase_destroy $base_db
+  }
+  set bound [expr {int(floor(0.03 * $base_instances))}]
+  puts "round_bound $bound instances (3% of $base_instances, taps, fill, decap and other physical cells left out)"
+  return $bound
+}
+
+proc faster_cell {cell_name} {
+  if {[string match HB* $cell_name]} {
+    return ""
+  }
+  if {![regsub {_ASAP7_75t_L$} $cell_name _ASAP7_75t_SL faster] && ![regsub {_ASAP7_75t_R$} $cell_name _ASAP7_75t_L faster]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$faster] 0]
+}
+
+# cells on clock nets made dont_touch for the round, every pin or only drivers
+# The flag is set in the database, since get_cells on 30,000 names among 800,000 fill cells takes hours.
+# Cells that are dont_touch already, the spares among them, keep the flag and are not returned, so that
+# release_cells clears it only on the cells held here.
+proc hold_clock_cells {block drivers_only} {
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {$drivers_only && ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        dict set held $inst 1
+      }
+    }
+  }
+  foreach inst [dict keys $held] {
+    $inst setDoNotTouch 1
+  }
+  return [dict keys $held]
+}
+
+proc release_cells {cells} {
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+}
+
+# instances touched by a round against its bound
+proc touched_within {round summary bound} {
+  set touched [lsort -unique [concat [lmap entry [concat [dict get $summary added] [dict get $summary resized]] {lindex $entry 0}] \
+                                [dict get $summary moved] [dict get $summary rewired] [dict get $summary removed]]]
+  puts [format "round %d: %d cells added, %d resized or swapped, %d moved, %d rewired, %d removed, %d touched of at most %d" \
+    $round [llength [dict get $summary added]] [llength [dict get $summary resized]] [llength [dict get $summary moved]] \
+    [llength [dict get $summary rewired]] [llength [dict get $summary removed]] [llength $touched] $bound]
+  if {[llength $touched] > $bound} {
+    error "round $round touched [llength $touched] instances, over its bound of $bound"
+  }
+}

@@ -6,27 +6,12 @@ puts "mean clock arrival [join $means {, }] ps"
 
 set before [figures]
 set hold_before [hold_short]
-lassign [census $block] base_instances cells slvt
-set round_bound [expr {int(floor(0.03 * $base_instances))}]
-puts "round_bound $round_bound instances (3% of $base_instances, taps, fill, decap and other physical cells left out)"
+set round_bound [round_bound $before]
 puts "before [join [lmap {key value} $before {string cat $key " " [expr {[string is integer $value] ? $value : [format %.2f $value]}]}] {, }]"
 dict for {corner endpoints} $hold_before {
   dict for {name slack} $endpoints {
     puts [format "hold_short_before %s %.2f %s (scan_en and scan_mode free)" $corner $slack $name]
   }
-}
-
-proc faster_cell {cell_name} {
-  if {[string match HB* $cell_name]} {
-    return ""
-  }
-  if {![regsub {_ASAP7_75t_L$} $cell_name _ASAP7_75t_SL faster] && ![regsub {_ASAP7_75t_R$} $cell_name _ASAP7_75t_L faster]} {
-    return ""
-  }
-  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
-    return ""
-  }
-  return [lindex [get_lib_cells -quiet */$faster] 0]
 }
 
 # swapped cells on the worst hold path to a pin, nearest the endpoint first, else the swapped cells that

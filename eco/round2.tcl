@@ -7,31 +7,11 @@ puts "mean clock arrival [join $means {, }] ps"
 set before [figures]
 puts "before [join [lmap {key value} $before {string cat $key " " [expr {[string is integer $value] ? $value : [format %.2f $value]}]}] {, }]"
 
-# bound of the round, from the base's instances
-set base_instances [dict get $before instances]
-if {[info exists ::env(ECO_BASE_DB)]} {
-  set base_db [odb::dbDatabase_create]
-  odb::read_db $base_db $::env(ECO_BASE_DB)
-  set base_instances [lindex [census [[$base_db getChip] getBlock]] 0]
-  odb::dbDatabase_destroy $base_db
-}
-set round_bound [expr {int(floor(0.03 * $base_instances))}]
-puts "round_bound $round_bound instances (3% of $base_instances, taps, fill, decap and other physical cells left out)"
+set round_bound [round_bound $before]
 
 # the clock tree is frozen, so its nets and every cell with a pin on them stay as they are
-# The flag is set in the database, since get_cells on 30,000 names among 800,000 fill cells takes hours, and
-# it is cleared again before the database is written.
-set held_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    dict set held_cells [$iterm getInst] 1
-  }
-}
-foreach inst [dict keys $held_cells] {
-  $inst setDoNotTouch 1
-}
-puts "held: [dict size $held_cells] cells with a pin on a clock net"
+set held_cells [hold_clock_cells $block 0]
+puts "held: [llength $held_cells] cells with a pin on a clock net"
 
 # the fill goes, and comes back after legalisation
 remove_fillers
@@ -78,14 +58,7 @@ step_done placement
 
 lassign [snapshot] cells_after nets_after
 set summary [edit_summary $cells_before $cells_after]
-set touched [lsort -unique [concat [lmap entry [concat [dict get $summary added] [dict get $summary resized]] {lindex $entry 0}] \
-                              [dict get $summary moved] [dict get $summary rewired] [dict get $summary removed]]]
-puts [format "round 2: %d cells added, %d resized or swapped, %d moved, %d rewired, %d removed, %d touched of at most %d" \
-  [llength [dict get $summary added]] [llength [dict get $summary resized]] [llength [dict get $summary moved]] \
-  [llength [dict get $summary rewired]] [llength [dict get $summary removed]] [llength $touched] $round_bound]
-if {[llength $touched] > $round_bound} {
-  error "round 2 touched [llength $touched] instances, over its bound of $round_bound"
-}
+touched_within 2 $summary $round_bound
 
 # only the nets of the touched cells are routed again
 set rerouted [nets_to_route $summary $nets_before $nets_after]
@@ -98,9 +71,7 @@ global_route -end_incremental -congestion_report_file [file rootname $out_db]_co
 step_done global_route
 # the detailed route and the figures after it run in sessions of their own (eco/reroute.tcl, eco/after.tcl),
 # since this session's timing data and the router's memory together pass the machine's
-foreach inst [dict keys $held_cells] {
-  $inst setDoNotTouch 0
-}
+release_cells $held_cells
 set output [open [file rootname $out_db]_before.txt w]
 puts $output $before
 close $output

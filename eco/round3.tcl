@@ -12,15 +12,7 @@ puts "mean clock arrival [join $means {, }] ps"
 set before [figures]
 puts "before [join [lmap {key value} $before {string cat $key " " [expr {[string is integer $value] ? $value : [format %.2f $value]}]}] {, }]"
 
-set base_instances [dict get $before instances]
-if {[info exists ::env(ECO_BASE_DB)]} {
-  set base_db [odb::dbDatabase_create]
-  odb::read_db $base_db $::env(ECO_BASE_DB)
-  set base_instances [lindex [census [[$base_db getChip] getBlock]] 0]
-  odb::dbDatabase_destroy $base_db
-}
-set round_bound [expr {int(floor(0.03 * $base_instances))}]
-puts "round_bound $round_bound instances (3% of $base_instances, taps, fill, decap and other physical cells left out)"
+set round_bound [round_bound $before]
 
 # Registers may take a faster flavour in this round. The capture flop left failing after round 2 is RVT, and
 # its 43.8 ps setup time at SS is the largest term left on its path. A register's clock pin changes its leaf's
@@ -34,19 +26,6 @@ proc drives_clock {inst} {
     }
   }
   return 0
-}
-
-proc faster_cell {cell_name} {
-  if {[string match HB* $cell_name]} {
-    return ""
-  }
-  if {![regsub {_ASAP7_75t_L$} $cell_name _ASAP7_75t_SL faster] && ![regsub {_ASAP7_75t_R$} $cell_name _ASAP7_75t_L faster]} {
-    return ""
-  }
-  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
-    return ""
-  }
-  return [lindex [get_lib_cells -quiet */$faster] 0]
 }
 
 # setup is judged against a margin, since sign-off's extraction and port budgets read a few tenths of a
@@ -164,18 +143,7 @@ step_done swaps
 # The clock tree is frozen, so its buffers and clock gates are held. Registers are not, because the hold
 # repair puts its delay cell on a register's output net (RSZ-3009 where the register is held), and it may
 # use no cell but the HB delay cells, so no register is resized.
-set held_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set held_cells [$iterm getInst] 1
-    }
-  }
-}
-foreach inst [dict keys $held_cells] {
-  $inst setDoNotTouch 1
-}
+set held_cells [hold_clock_cells $block 1]
 
 # Swaps keep their footprints and wires, so the incremental global route starts after them, and only the
 # nets that the hold repair adds or rewires are routed again.
@@ -210,14 +178,7 @@ step_done placement
 
 lassign [snapshot] cells_after nets_after
 set summary [edit_summary $cells_before $cells_after]
-set touched [lsort -unique [concat [lmap entry [concat [dict get $summary added] [dict get $summary resized]] {lindex $entry 0}] \
-                              [dict get $summary moved] [dict get $summary rewired] [dict get $summary removed]]]
-puts [format "round 3: %d cells added, %d resized or swapped, %d moved, %d rewired, %d removed, %d touched of at most %d" \
-  [llength [dict get $summary added]] [llength [dict get $summary resized]] [llength [dict get $summary moved]] \
-  [llength [dict get $summary rewired]] [llength [dict get $summary removed]] [llength $touched] $round_bound]
-if {[llength $touched] > $round_bound} {
-  error "round 3 touched [llength $touched] instances, over its bound of $round_bound"
-}
+touched_within 3 $summary $round_bound
 
 # Only the nets of new and resized cells, and nets whose pins changed, are routed again. A swap keeps its
 # wires, and a rewired register's other nets, its clock leaf among them, keep theirs.
@@ -236,9 +197,7 @@ global_route -end_incremental -congestion_report_file [file rootname $out_db]_co
 step_done global_route
 
 # detailed route and the figures after it in sessions of their own (eco/reroute.tcl, eco/after.tcl)
-foreach inst [dict keys $held_cells] {
-  $inst setDoNotTouch 0
-}
+release_cells $held_cells
 set output [open [file rootname $out_db]_before.txt w]
 puts $output $before
 close $output

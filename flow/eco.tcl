@@ -199,11 +199,9 @@ puts "[llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_eco.rpt
 step_done global_route
 
-# On a copy of p09 at 4 threads the router took 6 minutes a tenth of the die and held 30 GB when it was
-# stopped 13 minutes in.
-set access_nets [route_again $flow_dir/eco]
+set routed [route_held $flow_dir/eco]
 step_done detailed_route
-puts [format "%d nets routed again for the edit, %d more for pin access" [llength $rerouted] [llength $access_nets]]
+puts [format "%d nets routed again for the edit, with every other net held" [llength $routed]]
 
 # parasitics after the route, from a copy of the routed database
 write_db $flow_dir/eco_extract.odb

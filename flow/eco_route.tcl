@@ -135,81 +135,206 @@ proc destroy_wires {names} {
   }
 }
 
-proc net_names_in {line} {
-  set names {}
-  foreach token [split $line " \t,;:()'\""] {
-    set token [string trimright $token .]
-    if {$token eq ""} continue
-    set net [$::block findNet $token]
-    if {$net eq "NULL"} {
-      set iterm [$::block findITerm $token]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
+# a wire's decoded steps, one line each, to compare a spliced wire with its source
+# The decoder gives a patch rectangle's offsets only through reference arguments, which Tcl can't pass, so
+# they are read from the wire's data after the RECT opcode.
+# A branch names its junction by the order of the points and vias, since the two wires number their data apart.
+proc wire_ops {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  set order [dict create]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
+                      $odb::dbWireDecoder_TECH_VIA]} {
+      dict set order [$decoder getJunctionId] [dict size $order]
     }
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        lappend ops "path [[$decoder getLayer] getName] [$decoder getWireType]"
+      } \
+      $odb::dbWireDecoder_JUNCTION - \
+      $odb::dbWireDecoder_SHORT - \
+      $odb::dbWireDecoder_VWIRE {
+        lappend ops "branch $opcode [dict get $order [$decoder getJunctionValue]] [[$decoder getLayer] getName] [$decoder getWireType]"
+      } \
+      $odb::dbWireDecoder_POINT {
+        lappend ops "point [$decoder getPoint]"
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        lappend ops "point [$decoder getPoint_ext]"
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lappend ops "via [[$decoder getTechVia] getName]"
+      } \
+      $odb::dbWireDecoder_VIA {
+        lappend ops "via [[$decoder getVia] getName]"
+      } \
+      $odb::dbWireDecoder_RECT {
+        lappend ops "rect [rect_offsets $wire [$decoder getJunctionId]]"
+      } \
+      $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend ops "iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      } \
+      $odb::dbWireDecoder_BTERM {
+        lappend ops "bterm [[$decoder getBTerm] getName]"
+      } \
+      $odb::dbWireDecoder_RULE {
+        lappend ops "rule [[[$decoder getRule] getNonDefaultRule] getName]"
+      } \
+      default {
+        error "wire of net [[$wire getNet] getName]: opcode $opcode is not read"
+      }
+  }
+  return $ops
+}
+
+proc rect_offsets {wire index} {
+  lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}
+}
+
+# a path's non-default rule, which the decoder gives as the next opcode, as this session's layer rule
+# getRule is valid only on that opcode, so it is read through peek.
+proc path_rule {decoder} {
+  if {[$decoder peek] != $odb::dbWireDecoder_RULE} {
+    return {}
+  }
+  $decoder next
+  set rule [$decoder getRule]
+  set name [[$rule getNonDefaultRule] getName]
+  set target [$::block findNonDefaultRule $name]
+  if {$target eq "NULL"} {
+    set target [[[ord::get_db] getTech] findNonDefaultRule $name]
+  }
+  if {$target eq "NULL"} {
+    error "non-default rule $name is not in this session's database"
+  }
+  return [list [$target getLayerRule [[[ord::get_db] getTech] findLayer [[$rule getLayer] getName]]]]
+}
+
+# copies a net's wire from the scratch database into this session's block, by layer, via and terminal names
+proc splice_wire {source target} {
+  set tech [[ord::get_db] getTech]
+  if {[$target getWire] ne "NULL"} {
+    odb::dbWire_destroy [$target getWire]
+  }
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin [$source getWire]
+  $encoder begin [odb::dbWire_create $target]
+  set junctions [dict create]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        set start [list [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
+        $encoder newPath {*}$start {*}[path_rule $decoder]
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        set start [list [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]]
+        $encoder newPath {*}$start {*}[path_rule $decoder]
+      } \
+      $odb::dbWireDecoder_SHORT {
+        set start [list [dict get $junctions [$decoder getJunctionValue]] [$tech findLayer [[$decoder getLayer] getName]] \
+                     [$decoder getWireType]]
+        $encoder newPathShort {*}$start {*}[path_rule $decoder]
+      } \
+      $odb::dbWireDecoder_VWIRE {
+        set start [list [dict get $junctions [$decoder getJunctionValue]] [$tech findLayer [[$decoder getLayer] getName]] \
+                     [$decoder getWireType]]
+        $encoder newPathVirtualWire {*}$start {*}[path_rule $decoder]
+      } \
+      $odb::dbWireDecoder_POINT {
+        lassign [$decoder getPoint] x y
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint_ext] x y extension
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        dict set junctions [$decoder getJunctionId] [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        set via [$decoder getVia]
+        set copy [$::block findVia [$via getName]]
+        if {$copy eq "NULL"} {
+          if {![$via hasParams]} {
+            error "via [$via getName] of net [$target getName] has no parameters to copy"
+          }
+          set copy [odb::dbVia_create $::block [$via getName]]
+          $copy setViaParams [$via getViaParams]
+        }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $copy]
+      } \
+      $odb::dbWireDecoder_RECT {
+        $encoder addRect {*}[rect_offsets [$source getWire] [$decoder getJunctionId]]
+      } \
+      $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        $encoder addITerm [[$::block findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
+      } \
+      $odb::dbWireDecoder_BTERM {
+        $encoder addBTerm [$::block findBTerm [[$decoder getBTerm] getName]]
+      } \
+      default {
+        error "wire of net [$target getName]: opcode $opcode is not copied"
+      }
+  }
+  $encoder end
+  if {[wire_ops [$target getWire]] ne [wire_ops [$source getWire]]} {
+    error "net [$target getName]: the spliced wire differs from the scratch session's"
+  }
+}
+
+# detailed route of the nets without wires, with every other net held
+# This session's block is written as DEF, the nets are routed in a scratch session in which every other
+# net is special wiring (flow/held_route.tcl), and their new wires are spliced back here. The router then
+# changes no other net, and its first passes skip the held nets. Returns the nets routed.
+proc route_held {prefix} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend names [$net getName]
     }
   }
-  return [lsort -unique $names]
-}
-
-# detailed route of the nets without wires
-# The router's first pass visits every tile of the die even when only a few nets lack wires. An untouched
-# net whose pin has no access point stops the router (DRT-1231), so that net's wires go as well and it runs
-# again. Returns the nets whose wires went for pin access.
-proc route_again {log_prefix} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set access_nets {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set route_log ${log_prefix}_route_$attempt.log
-    set failed [catch {
-      tee -file $route_log [list detailed_route -output_drc ${log_prefix}_drc.rpt -droute_end_iter 40 \
-                              -drc_report_iter_step 8 -verbose 1]
-    } message]
-    set input [open $route_log]
-    set lines [split [read $input] \n]
-    close $input
-    set markers {}
-    foreach line $lines {
-      if {[regexp {Number of violations = (\d+)} $line -> count]} {
-        lappend markers $count
-      }
-    }
-    puts "route $attempt: markers per pass [join $markers {, }]"
-    if {!$failed} break
-    set blocked {}
-    foreach line $lines {
-      if {[string match *DRT-1231* $line]} {
-        lappend blocked {*}[net_names_in $line]
-      }
-    }
-    set blocked [lsort -unique $blocked]
-    if {![string match *DRT-1231* $message] || ![llength $blocked]} {
-      error "detailed route stopped: $message"
-    }
-    destroy_wires $blocked
-    foreach name $blocked {
-      lappend access_nets $name
-      puts "no access point (DRT-1231) on $name, its wires destroyed"
-    }
+  if {![llength $names]} {
+    error "no net without wires to route"
   }
+  write_def ${prefix}_held.def
+  set output [open ${prefix}_held_nets.txt w]
+  puts $output [join $names \n]
+  close $output
+
+  set failed [catch {
+    exec env HELD_DEF=${prefix}_held.def HELD_NETS=${prefix}_held_nets.txt HELD_OUT=${prefix}_held.odb \
+      HELD_PREFIX=${prefix}_held /usr/bin/time -f "%e s %M kB" -o ${prefix}_held.time \
+      openroad -no_splash -exit flow/held_route.tcl > ${prefix}_held.log 2>@1
+  } message]
   if {$failed} {
-    error "detailed route still stopped after [expr {$attempt - 1}] runs: $message"
+    error "held route of [llength $names] nets failed ($message), see ${prefix}_held.log"
   }
-  if {[llength $markers] && [lindex $markers end] > 0} {
-    puts "detailed route left [lindex $markers end] violations, listed in ${log_prefix}_drc.rpt"
+  set input [open ${prefix}_held.time]
+  set usage [read $input]
+  close $input
+  if {![regexp {([0-9.]+) s (\d+) kB} $usage -> seconds peak]} {
+    error "no time and memory in ${prefix}_held.time"
   }
+  puts [format "held route: %d nets in %.0f s, peak memory %.1f GB" [llength $names] $seconds [expr {$peak / 1048576.0}]]
 
-  set unrouted {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
+  set scratch [odb::dbDatabase_create]
+  odb::read_db $scratch ${prefix}_held.odb
+  set scratch_block [[$scratch getChip] getBlock]
+  foreach name $names {
+    set source [$scratch_block findNet $name]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+      error "net $name has no wires in the scratch database"
     }
+    splice_wire $source [$::block findNet $name]
+    puts "routed $name"
   }
-  if {[llength $unrouted]} {
-    error "[llength $unrouted] signal nets without wires, for example [lrange $unrouted 0 4]"
-  }
-  return [lsort -unique $access_nets]
+  odb::dbDatabase_destroy $scratch
+  file delete ${prefix}_held.def ${prefix}_held.odb
+  return $names
 }

@@ -1,0 +1,120 @@
+# Scratch session of the held route, read from the DEF that route_held in flow/eco_route.tcl writes
+# Every signal net that has wires is made special, with each of its shapes as a special wire, so the router
+# can neither rip up nor redraw it and routes only the nets listed in HELD_NETS. The router moves neighbours
+# and clock trunks of regular nets even when they are FIXED or dont_touch. Read from the .odb, a database
+# whose nets were made special stops the router, so the session starts from the DEF.
+source flow/settings.tcl
+source flow/rvt.tcl
+
+set step_start [clock seconds]
+proc step_done {name} {
+  set now [clock seconds]
+  set status [open /proc/[pid]/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak
+  close $status
+  puts [format "step %s: %d s, peak memory %.1f GB" $name [expr {$now - $::step_start}] [expr {$peak / 1048576.0}]]
+  set ::step_start $now
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs [list $rvt_lef] $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(HELD_DEF)
+set block [ord::get_db_block]
+set input [open $::env(HELD_NETS)]
+set to_route [dict create]
+foreach name [split [string trim [read $input]] \n] {
+  if {[$block findNet $name] eq "NULL"} {
+    error "net $name to route is not in $::env(HELD_DEF)"
+  }
+  dict set to_route $name 1
+}
+close $input
+if {![dict size $to_route]} {
+  error "no net to route in $::env(HELD_NETS)"
+}
+step_done load
+
+# held nets
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $to_route [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "net [$net getName] has no wires and is not on the list to route"
+    }
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  incr held
+}
+puts [format "held %d nets as %d special shapes, %d nets to route" $held $shapes [dict size $to_route]]
+step_done hold
+
+# route
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $::env(HELD_PREFIX)_congestion.rpt
+step_done global_route
+
+set drt_log $::env(HELD_PREFIX)_detailed.log
+set failed [catch {
+  tee -file $drt_log [list detailed_route -output_drc $::env(HELD_PREFIX)_drc.rpt -droute_end_iter 40 \
+                        -drc_report_iter_step 8 -verbose 1]
+} message]
+if {$failed} {
+  error "detailed route stopped: $message"
+}
+set input [open $drt_log]
+set markers {}
+foreach line [split [read $input] \n] {
+  if {[regexp {Number of violations = (\d+)} $line -> count]} {
+    lappend markers $count
+  }
+}
+close $input
+puts "markers per pass [join $markers {, }]"
+if {[llength $markers] && [lindex $markers end] > 0} {
+  error "detailed route left [lindex $markers end] violations, listed in $::env(HELD_PREFIX)_drc.rpt"
+}
+step_done detailed_route
+
+# every listed net routed
+set unrouted {}
+dict for {name flag} $to_route {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] listed nets without wires, for example [lrange $unrouted 0 4]"
+}
+write_db $::env(HELD_OUT)
+step_done save

@@ -1,6 +1,14 @@
 source flow/settings.tcl
 
-load_stage eco
+# FINISH_WITHOUT_SPARES fills the eco stage's database instead, which gives release 1.0's base: the start of
+# the base's frozen check
+set from spares
+set to final
+if {[info exists ::env(FINISH_WITHOUT_SPARES)]} {
+  set from eco
+  set to base_without_spares
+}
+load_stage $from
 
 # fill after routing: the fillers carry only the rails, which the router already treats as fixed, and each
 # threshold flavour takes fillers of its own implant
@@ -8,6 +16,8 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-save_stage final
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+save_stage $to
+if {$to eq "final"} {
+  write_def $flow_dir/final.def
+  write_verilog $flow_dir/final.v
+}

@@ -21,7 +21,7 @@ endef
 
 stage_inputs = flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan macros pins pdn taps scan global place stitch cts grt route repair eco finish gds picture check-floorplan FORCE
+.PHONY: synth floorplan macros pins pdn taps scan global place stitch cts grt route repair eco spares finish base-without-spares gds picture check-floorplan FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -38,7 +38,9 @@ grt: $(FLOW_DIR)/grouted.odb
 route: $(FLOW_DIR)/routed.odb
 repair: $(FLOW_DIR)/repaired.odb
 eco: $(FLOW_DIR)/eco.odb
+spares: $(FLOW_DIR)/spares.odb
 finish: $(FLOW_DIR)/final.odb
+base-without-spares: $(FLOW_DIR)/base_without_spares.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/final.png $(FLOW_DIR)/floorplan.png
 
@@ -89,9 +91,16 @@ $(FLOW_DIR)/repair.hash: $(FLOW_DIR)/routed.odb FORCE
 
 # the eco stage takes its clock from CORE_PERIOD, which the later timing rounds tighten
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/repaired.odb FORCE
-	$(call content_hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
+	$(call content_hash,flow/eco.tcl flow/eco_route.tcl flow/held_route.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
 
-$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
+# the spares stage times the base at CORE_PERIOD before and after the spares go in
+$(FLOW_DIR)/spares.hash: $(FLOW_DIR)/eco.odb FORCE
+	$(call content_hash,flow/spares.tcl flow/spare_plan.tcl flow/eco_route.tcl flow/held_route.tcl eco/paths.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
+
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/spares.odb FORCE
+	$(call content_hash,flow/finish.tcl $(stage_inputs) $<)
+
+$(FLOW_DIR)/base_without_spares.hash: $(FLOW_DIR)/eco.odb FORCE
 	$(call content_hash,flow/finish.tcl $(stage_inputs) $<)
 
 $(FLOW_DIR)/gds.hash: $(FLOW_DIR)/final.odb FORCE
@@ -145,8 +154,16 @@ $(FLOW_DIR)/repaired.odb: $(FLOW_DIR)/repair.hash
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call openroad_run,flow/eco.tcl,eco)
 
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.hash
+	$(call openroad_run,flow/spares.tcl,spares)
+
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
 	$(call openroad_run,flow/finish.tcl,finish)
+
+# release 1.0's base, the eco stage's database filled without spares, against which the base's frozen check
+# compares the final database
+$(FLOW_DIR)/base_without_spares.odb: $(FLOW_DIR)/base_without_spares.hash
+	FINISH_WITHOUT_SPARES=1 $(call openroad_run,flow/finish.tcl,base_without_spares)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
 	flow/gds.sh > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }

@@ -3,12 +3,13 @@ CONFIG := signoff/dapitan_frm.toml
 ECO_CONFIG := signoff/dapitan_frm_eco.toml
 JOBS ?= 8
 
-.PHONY: all model reference bench function early flow-checks check-floorplan reset-check ci signoff signoff-run signoff-base signoff-eco own-checks eco-own-checks check-vt check-clock-tree scan-shift eco-check-vt eco-check-clock-tree eco-scan-shift
+.PHONY: all model reference bench function early flow-checks check-floorplan reset-check ci signoff signoff-run signoff-base signoff-eco own-checks eco-own-checks check-vt check-clock-tree scan-shift check-spares eco-check-vt eco-check-clock-tree eco-scan-shift eco-check-spares spare-cases
 
 all: place
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/trial.mk
 
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
@@ -41,20 +42,20 @@ ci: reference reset-check function flow-checks check-floorplan early
 # database, the views beside the two signoff runs, then the project's own checks, of which the clock-tree check
 # reads sign-off's parasitics; -k runs every check even after one fails
 signoff:
-	$(MAKE) gds picture
+	$(MAKE) gds picture base-without-spares
 	$(MAKE) eco-revision
 	$(MAKE) -j 4 -k views signoff-run
 	$(MAKE) -k own-checks eco-own-checks
 
 signoff-run: signoff-base signoff-eco
 
-signoff-base:
+signoff-base: $(FLOW_DIR)/base_without_spares.odb
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
 
 signoff-eco:
 	signoff run $(ECO_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out build/signoff/eco -j $(JOBS)
 
-own-checks: check-floorplan check-vt check-clock-tree scan-shift reset-check
+own-checks: check-floorplan check-vt check-clock-tree scan-shift check-spares reset-check
 
 check-vt: $(FLOW_DIR)/final.odb
 	$(OPENROAD) -no_splash -exit scripts/check_vt.tcl
@@ -66,8 +67,37 @@ check-clock-tree: $(FLOW_DIR)/final.odb
 scan-shift: $(FLOW_DIR)/final.odb
 	scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt build/scan_shift
 
+check-spares: $(FLOW_DIR)/final.odb
+	$(OPENROAD) -no_splash -exit scripts/check_spares.tcl
+
+# the spare check on bad inputs, after it has passed on the base: the base without cluster 5_4, whose sites at
+# the east edge lie beyond the distance limit from the next clusters, a missing scan chain file, and the base
+# without any spare
+SPARE_CASE_DIR ?= build/spare_cases
+spare-cases: check-spares
+	@mkdir -p $(SPARE_CASE_DIR)
+	SPARE_CLUSTERS=5_4 SPARE_CASE_IN=$(FLOW_DIR)/final.odb SPARE_CASE_OUT=$(SPARE_CASE_DIR)/missing_cluster.odb \
+	  $(OPENROAD) -no_splash -exit tests/cases/remove_spare_cluster.tcl > $(SPARE_CASE_DIR)/remove_cluster.log
+	! CHECK_DB=$(SPARE_CASE_DIR)/missing_cluster.odb $(OPENROAD) -no_splash -exit scripts/check_spares.tcl \
+	  > $(SPARE_CASE_DIR)/missing_cluster.log
+	grep -x 'FAIL cluster 5_4 is missing' $(SPARE_CASE_DIR)/missing_cluster.log
+	grep '^FAIL .* kinds over the limit of ' $(SPARE_CASE_DIR)/missing_cluster.log
+	grep -qx 'check_spares: FAIL' $(SPARE_CASE_DIR)/missing_cluster.log
+	SPARE_CLUSTERS='*' SPARE_CASE_IN=$(FLOW_DIR)/final.odb SPARE_CASE_OUT=$(SPARE_CASE_DIR)/no_spares.odb \
+	  $(OPENROAD) -no_splash -exit tests/cases/remove_spare_cluster.tcl > $(SPARE_CASE_DIR)/remove_all.log
+	! CHECK_DB=$(SPARE_CASE_DIR)/no_spares.odb SCAN_CHAINS=$(SPARE_CASE_DIR)/no_such_chains.txt \
+	  $(OPENROAD) -no_splash -exit scripts/check_spares.tcl > $(SPARE_CASE_DIR)/no_chains.log
+	grep '^FAIL cannot read the scan chain file ' $(SPARE_CASE_DIR)/no_chains.log
+	grep -qx 'check_spares: FAIL' $(SPARE_CASE_DIR)/no_chains.log
+	! CHECK_DB=$(SPARE_CASE_DIR)/no_spares.odb $(OPENROAD) -no_splash -exit scripts/check_spares.tcl \
+	  > $(SPARE_CASE_DIR)/no_spares.log
+	grep '^FAIL no instance in .* has the prefix ' $(SPARE_CASE_DIR)/no_spares.log
+	grep -qx 'check_spares: FAIL' $(SPARE_CASE_DIR)/no_spares.log
+	rm $(SPARE_CASE_DIR)/missing_cluster.odb $(SPARE_CASE_DIR)/no_spares.odb
+	@echo "spare-cases: PASS"
+
 # the same checks on the ECO revision; floorplan and reset do not change in an ECO
-eco-own-checks: eco-check-vt eco-check-clock-tree eco-scan-shift
+eco-own-checks: eco-check-vt eco-check-clock-tree eco-scan-shift eco-check-spares
 
 eco-check-vt: $(ECO_DIR)/final.odb
 	FLOW_DIR=$(ECO_DIR) $(OPENROAD) -no_splash -exit scripts/check_vt.tcl
@@ -77,3 +107,6 @@ eco-check-clock-tree: $(ECO_DIR)/final.odb
 
 eco-scan-shift: $(ECO_DIR)/final.odb
 	scripts/scan_shift.sh $(ECO_DIR)/final.v $(FLOW_DIR)/scan_chains.txt build/eco_scan_shift
+
+eco-check-spares: $(ECO_DIR)/final.odb
+	FLOW_DIR=$(ECO_DIR) SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt $(OPENROAD) -no_splash -exit scripts/check_spares.tcl

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_plan.tcl
 
 if {[info exists ::env(CHECK_DB)]} {
   set placed_db $::env(CHECK_DB)
@@ -278,8 +279,10 @@ while {[llength $pending]} {
     }
   }
 }
+# spare flops are tied off and on no chain, so they are left out
 set scan_flops 0
 foreach inst [$block getInsts] {
+  if {[string first $spare_prefix [$inst getName]] == 0} continue
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
     fail "[$inst getName] is a $master, not a scan flop"

@@ -9,6 +9,7 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\])?\s*([^;]+);", re.M)
 VT_SUFFIX = re.compile(r"^(.*)_ASAP7_75t_(L|SL|R)$")
+SPARE_PREFIX = "spare_"
 
 
 class Failure(Exception):
@@ -115,7 +116,9 @@ def check_chains(chains, cells, ports):
             if name in seen:
                 raise Failure(f"{flop} is on chains {seen[name]} and {chain['index']}")
             seen[name] = chain["index"]
-    missing = [name for name, cell in cells.items() if cell.startswith("SDF") and name not in seen]
+    # spare flops are tied off and on no chain
+    missing = [name for name, cell in cells.items()
+               if cell.startswith("SDF") and name not in seen and not name.startswith(SPARE_PREFIX)]
     if missing:
         raise Failure(f"{len(missing)} scan flops of the netlist are on no chain, {missing[0]} first")
 

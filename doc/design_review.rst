@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S6. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S6. The spare-cell plan (dapitan_frm specification, Spare cells) was worked through in the same way, which added the cases E1 to E5. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The plan was reviewed against the requirements before design work began, by work
      - medium
      - The address-phase capture stays active while the synchronised reset is released, and a captured transfer is held with ``ahb_hreadyout`` low until the slave can serve it.
      - bench ``resets`` (access in the first fabric cycle after ``fab_rst_n`` rises)
+   * - E1
+     - Spare scan flops on no chain would trip the scan-shift check and the floorplan check's scan-enable rule. Spares placed before the stitch stage would be stitched into chains, and a tied clock pin stops that stage.
+     - high
+     - Spares carry the prefix ``spare_`` and go in after routing. The scan-shift check and the floorplan check leave out instances with the prefix. The spare check confirms that every spare input is tied and that no spare is on a chain.
+     - ``make check-spares`` and ``make eco-check-spares`` on both revisions with spares, ``make spare-cases``
+   * - E2
+     - A spare flop with its clock pin tied is an unclocked register, which sign-off's constraint check fails. Putting the spare flops on the tree would mean building the frozen base's clock tree again, and ECO round 2 clears dont_touch on every cell with a pin on a clock net.
+     - high
+     - Spares go into free sites of the routed base, by a stage that moves no cell. The spare flops join the nearest ungated ``core_clk`` leaf in the same stage, and those leaves are routed with the held ECO route. The base is timed again, and its mean port-register arrival and its hold at FF are compared with release 1.0's. Spares keep dont_touch through every round.
+     - whole sign-off of both revisions with spares, and the base's frozen check against release 1.0's database
+   * - E3
+     - Equivalence of a metal-only change against a fresh synthesis of the patched RTL compares unrelated structures, the CRC-64 XOR trees among them, where an undecided point fails.
+     - medium
+     - The change's synthesis netlist is the frozen synthesis netlist with only the patch applied. The RTL check against the patched RTL proves the function.
+     - sign-off of the metal-only trial (equivalence and RTL checks)
+   * - E4
+     - Building the changed register's whole fan-in cone again from spares (bit 0 of the register read mux, about 34 data bits and the decode) takes dozens of spares from far away and rewires about a hundred nets.
+     - medium
+     - The frozen cone stays, and only the changed term is added, with a few spares.
+     - record of the metal-only trial (spares used, nets rewired, distances)
+   * - E5
+     - The kit has no 2:1 mux cell.
+     - low
+     - The mux kind is an AO22 with an inverter on the select, counted as a pair.
+     - the spare check's report

@@ -588,7 +588,7 @@ ECO revision
 
 The ECO revision closes the block at 890 ps by timing ECO on a copy of the base's final database, with RTL, outline, pins, macro placement, power grid and clock tree structure frozen. The SDC is the base's, read with ``core_period`` at 890, so the lane and status budgets shrink with the period (40% is 356 ps) while the 27.75 ps of setup uncertainty and 8 ps of hold uncertainty stay. The revision has a sign-off configuration of its own, ``signoff/dapitan_frm_eco.toml`` (``dapitan_frm-eco``), with the same limits, a goal of ``period_ns`` at most 0.890, and a ``[frozen]`` table that compares the final database with the base's for ports, pins, pin order, outline, clock tree and logic, and for the power layers V7 to M9.
 
-The database is changed in rounds, each a script in eco/ that make runs on a copy of the previous round's database (eco/eco.mk). A round may resize cells, swap threshold flavours, swap like pins and add buffers. It touches at most 3% of the base's instances, which is 2,932 of 97,735 with taps, fill and other physical cells left out, and moves no cell more than 5 um. Tree buffers and clock gates stay as they are, because the clock tree is frozen. A register's threshold flavour changes its clock pin capacitance, which moves the mean clock arrival from which the SDC takes the port budgets, so rounds 1 and 2 leave every register alone, and round 3 swaps a register only where the reference registers and the mean arrival stay within 0.01 ps.
+The database is changed in rounds, each a script in eco/ that make runs on a copy of the previous round's database (eco/eco.mk). A round may resize cells, swap threshold flavours, swap like pins and add buffers. It touches at most 3% of the base's instances, which is 2,932 of 97,735 with taps, fill and other physical cells left out, and moves no cell more than 5 um. Tree buffers and clock gates stay as they are, because the clock tree is frozen. Spare cells keep their dont_touch through every round, so no round resizes, moves or rewires one. A register's threshold flavour changes its clock pin capacitance, which moves the mean clock arrival from which the SDC takes the port budgets, so rounds 1 and 2 leave every register alone, and round 3 swaps a register only where the reference registers and the mean arrival stay within 0.01 ps.
 
 .. list-table::
    :header-rows: 1
@@ -607,3 +607,141 @@ The database is changed in rounds, each a script in eco/ that make runs on a cop
      - the nets of new cells and the nets whose pins changed; swapped cells and rewired registers keep their wires
 
 scripts/check_eco_round.tcl compares each round's database with its input and counts cells added, removed, resized, swapped, moved and rewired (a pin on another net), with the largest move, against the two bounds. Each round is then proven equivalent with the synthesis netlist and compared with the RTL by sign-off, and signed off again as a whole. The rounds and their figures are recorded in runs/.
+
+Spare cells
+-----------
+
+Both revisions carry the same spare cells in the same places, so that a late logic fix can be made in the metal and via layers alone. The ``spares`` stage (flow/spares.tcl) adds them to the routed base after the post-route ``eco`` stage and before ``finish``, which adds the fill. The ECO revision's rounds start from the base with spares, so one metal fix fits both revisions.
+
+The spares are grouped in 48 clusters of 21 cells, 1,008 cells in all. That is 1.03% of the base's 97,711 standard cells and 130 um2 of cell area, 0.23% of the core. The count follows from the distance below rather than from a share. One cluster in each lattice cell keeps every site within reach of every kind, and 21 cells hold a fix of a few gates, a mux and a register within one cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - use in a fix
+   * - ``inv``
+     - INVx2
+     - 2
+     - an inverted term
+   * - ``buf``
+     - BUFx4
+     - 2
+     - driving a new or lengthened net
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - a gated term, or an inverter with one input tied high
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - a gated term
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - a term added to a sum of products
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+     - two terms merged
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - 2, 1
+     - a changed CRC or sequence bit
+   * - ``flop``
+     - SDFHx1 (QN only)
+     - 2
+     - an extra register
+   * - ``mux_ao22`` and ``mux_inv``
+     - AO22x1 and INVx1 on the select
+     - 1 pair
+     - a 2:1 mux, since the kit has no mux cell
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - a changed constant
+
+The proportions follow the block's own cells and the usual content of a late fix, which inverts or gates a term, changes a constant, adds a mux leg or adds a register. The ECO revision's final netlist of release 1.0 holds 97,712 standard cells, among them 12,434 scan flops, 10,879 NAND gates (10,208 of them NAND2x1), 6,697 XOR2 and XNOR2 cells in the CRC-64 trees and the sequence logic, 6,252 inverters, 9,547 buffers besides 5,175 hold buffers, 11,327 AOI and OAI gates and 17,923 AO and OA gates. The two-input gates, inverters and buffers, which a fix uses most, come in pairs, and the complex gates singly. XOR cells come twice and XNOR cells once, because either becomes the other with a spare inverter.
+
+Every spare is LVT (``_ASAP7_75t_L``), because a metal-only change cannot swap threshold flavours and LVT is the flavour of the block's own logic. The gates are x1, the smallest size that the flow allows (it bars the xp sizes), so a spare loads an existing driver no more than the cells that the netlist uses most. INVx2 and BUFx4 are the stronger cells, for a net that runs from a cluster to its logic. SDFHx1 is the only register cell in the block, so a spare register matches the others in clock pin load and timing.
+
+Clusters
+~~~~~~~~
+
+The clusters lie on a lattice of 6 columns by 8 rows over the core (194.94 by 292.68 um), so each lattice cell is 32.49 um wide and 36.585 um tall and holds one cluster. Column 0 is at the west edge and row 0 at the south edge. A cluster's cells are placed in free sites as near its lattice cell's centre as the rows allow, and are legalised with every existing cell kept in place. The rows stop at the macros' 2 um halos, so a centre over a macro or its halo moves to the nearest point of a row. The centres of lattice rows 2 and 5 lie 2.7 um clear of the macro rows' halos, so 20 of the 48 centres move, all of them along x. Coordinates below are the database's, in which the core starts at (0.54, 0.54).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - centre x (um)
+     - moved to x (um)
+     - move (um)
+     - macro under the centre
+   * - 0_0, 0_1, 0_6, 0_7
+     - 16.79
+     - 19.28
+     - 2.49 east
+     - 256x128 (south) or 128x64 stack (north) at 0.54 to 17.26
+   * - 1_0, 1_1
+     - 49.28
+     - 66.74
+     - 17.47 east
+     - the pair of 256x128 at 31.26 to 64.70
+   * - 2_0, 2_1
+     - 81.77
+     - 76.68
+     - 5.09 west
+     - 256x128 at 78.70 to 95.42
+   * - 4_0, 4_1
+     - 146.75
+     - 146.02
+     - 0.73 west
+     - halo of the 128x64 stack at 148.04 to 164.76
+   * - 5_0, 5_1, 5_6, 5_7
+     - 179.24
+     - 176.74
+     - 2.49 west
+     - 128x64 stack (south) or 256x128 (north) at 178.76 to 195.48
+   * - 1_6, 1_7
+     - 49.28
+     - 50.00
+     - 0.73 east
+     - halo of the 128x64 stack at 31.26 to 47.98
+   * - 3_6, 3_7
+     - 114.26
+     - 119.34
+     - 5.09 east
+     - 256x128 at 100.60 to 117.32
+   * - 4_6, 4_7
+     - 146.75
+     - 129.28
+     - 17.47 west
+     - the pair of 256x128 at 131.32 to 164.76
+
+Distance
+~~~~~~~~
+
+Every standard-cell site must lie within 45 um, Manhattan, of the nearest spare of each kind. With a cluster at each lattice cell's centre, the farthest site of a cell is at its corner, 16.25 + 18.29 = 34.5 um from the centre.
+
+The moves off the macros cost little, because a moved cluster stays beside the macro that it left, and the macro has no sites of its own to serve. With each cluster taken as a point at its moved centre, the farthest site is 35.05 um from a cluster. It lies at x 97.50 um, the first site east of the 256x128 at 78.70 to 95.42 um, whose clusters moved west into the channel, and its mirror lies at x 98.5 um in the north row.
+
+Legalisation spreads a cluster's 21 cells (10.0 um of row) around its target. On the base's post-route database, 38.6% of the row sites are taken before the fill. A model that puts each spare into the nearest free run of sites keeps every spare within 4.6 um of its target and every site within 34.8 to 36.6 um of the nearest spare of each kind. The limit of 45 um leaves about 8 um above that for a cluster that the legaliser spreads further, around router wiring for example. The model is an estimate, and the spare check measures the real distance on each revision's final database. The model and the timing of a spare at the limit are in the run record Spare cells at 45 um.
+
+A spare at the limit still meets 890 ps on a typical path. On the ECO revision at SS, a BUFx4 placed 45 um from its logic on a register path near the median endpoint slack took that path from +537.1 to +449.0 ps, and a NAND2x1 with one input tied high took it to +438.2 ps. The 90 um of new wire cost 0.66 ps per um behind the BUFx4 and 1.04 ps per um behind the NAND2x1.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare, the flops' D, SI and SE included, is on its cluster's tie net ``spare_<column>_<row>_tie_low``, which the cluster's TIELO drives. No spare input goes straight to a rail. The TIEHI's output is left open, since it is the constant-one spare, and so is every other spare output.
+
+Each spare flop's CLK joins the nearest ungated ``core_clk`` leaf net, nearest by Manhattan distance to that net's closest register clock pin. A leaf net is driven by a clock-tree buffer, lies behind no clock gate and has registers as its sinks. A spare register therefore adds a sink to an existing leaf and no buffer to the frozen clock tree. The tie nets and the joined leaf nets are routed with the held ECO route, in which every other net is held as special wiring in a session of its own and only the new or changed nets are routed and spliced back. The stage times the base before and after, with setup and hold at SS, TT and FF and the mean ``core_clk`` arrival at the port registers, from which the SDC takes the port budgets.
+
+Every spare instance and every net made for spares starts with ``spare_``. Instances are named ``spare_<column>_<row>_<kind>_<n>`` (for example ``spare_3_4_nand2_0``). Every spare is dont_touch through every later stage and every ECO round. A spare flop is on no scan chain, because the spares go in long after the stitch stage, and the scan-shift check and the floorplan check's scan-enable rule leave out instances with the prefix. The stage moves no existing cell, and stops if one has changed.
+
+Checks
+~~~~~~
+
+``scripts/check_spares.tcl`` is the spares' own check, run by ``make check-spares`` on the base and ``make eco-check-spares`` on the ECO revision. It fails unless all 48 clusters hold their 21 cells, every spare is placed and dont_touch, each tie net is driven by its cluster's TIELO and reaches that cluster alone, every spare input is on its tie net and every output is open, each spare flop's clock is on an ungated ``core_clk`` leaf, no spare is on a scan chain, and every sampled site lies within 45 um of a spare of each kind. ``make spare-cases`` shows it failing on the base with one cluster removed.

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_plan.tcl
 source flow/eco_route.tcl
 
 set in_db $::env(TRIAL_IN)

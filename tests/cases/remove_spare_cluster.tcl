@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_plan.tcl
 
 # a cluster as column_row, or a glob such as * for every cluster
 set clusters $::env(SPARE_CLUSTERS)

@@ -35,6 +35,7 @@ for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
 # def sections
 rows = []
 macros = []
+spare_clusters = {}
 cells = []
 pins = []
 stripes = []
@@ -89,6 +90,9 @@ with open(arguments.def_file) as def_file:
                 macros.append((name, master, box))
             else:
                 cells.append(box)
+            if name.startswith("spare_"):
+                cluster = "_".join(name.split("_")[1:3])
+                spare_clusters[cluster] = spare_clusters.get(cluster, db.DBox()) + box
 
         elif section == "PINS":
             if "SPECIAL" in words or "POWER" in words or "GROUND" in words:
@@ -209,6 +213,13 @@ for k, master in enumerate(sorted(macro_regions)):
     macro_layers[master] = fill(macro_regions[master], macro_colours[k % len(macro_colours)])
 layer(0, 0x303030, dither=1).insert(sum(macro_regions.values(), db.Region()))
 
+# spare clusters, a mark at the middle of each cluster's cells
+spare_layer = layer(0xD02090, 0x700040)
+spare_mark = 2.5
+for box in spare_clusters.values():
+    middle = box.center()
+    spare_layer.insert(db.DBox(middle.x - spare_mark, middle.y - spare_mark, middle.x + spare_mark, middle.y + spare_mark))
+
 # die and core
 die_layer = layer(0, 0x202020, dither=1, width=2)
 die_layer.insert(die)
@@ -290,10 +301,14 @@ for row, (master, shapes) in enumerate(macro_layers.items()):
     legend_entry(1, row, f"{master}, {macro_counts[master]} macros", [shapes])
 limits = ", ".join(f"<{100 * limit:g}" for limit in density_limits) + f", >{100 * density_limits[-1]:g} %"
 legend_entry(0, 3, f"cell density, {bin_size:g} um bins: {limits}", density_layers)
+caption_row = 4.5
+if spare_clusters:
+    legend_entry(0, 4, f"spare cells, {len(spare_clusters)} clusters", [spare_layer])
+    caption_row = 5.5
 
 caption = f"{design}, " + (f"run {arguments.run}, " if arguments.run else "") + os.path.basename(arguments.def_file)
-label(text_layer, die.left, legend_top - 4.5 * row_pitch, caption, 0)
-label(text_layer, die.left, legend_top - 5.5 * row_pitch, "drawn by flow/floorplan_picture.py", 0)
+label(text_layer, die.left, legend_top - caption_row * row_pitch, caption, 0)
+label(text_layer, die.left, legend_top - (caption_row + 1) * row_pitch, "drawn by flow/floorplan_picture.py", 0)
 
 # labels must not collide
 for k, (text, box) in enumerate(labels):

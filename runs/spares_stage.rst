@@ -1,0 +1,61 @@
+Spare cells in the base
+=======================
+
+The ``spares`` stage (flow/spares.tcl, after the post-route ``eco`` stage and before ``finish``) put the
+spare-cell plan of the specification (dapitan_frm specification, Spare cells) into the routed base database of
+release 1.0: 1,008 LVT cells in 48 clusters, each cluster's inputs on its TIELO, and the 96 spare flops on the
+nearest ungated ``core_clk`` leaves. It ran by ``make gds`` at the flow's 12 threads, at the scripts of commit
+7b3363a, on the base's eco stage database, which was rebuilt first and came out byte for byte as release 1.0's.
+The stage took 1,264 s and 7.6 GB at its peak.
+
+The spares were legalised alone, with every existing cell locked. The router draws short M1 pieces and V1 vias
+for pin access in the gaps between cells, and a held M2 wire over a spare's pin can't make way, so the stage
+collected the signal wiring on M1, V1 and M2 outside the cells and legalised the spares again with temporary
+placement blockages over it (420,755 of them, removed before the placement check). 599 spares moved off such
+wiring. The largest move from a cluster's target was 11.6 um (``spare_3_7_flop_1``), and no existing cell
+moved or changed.
+
+The 48 tie nets and the 65 joined leaves were routed with the held ECO route, one lattice column at a time,
+because the scratch session's memory grows with the spread of what it routes: all 65 leaves at once passed
+13 GB in the router's first pass in a trial at 4 threads. Each column took 119 to 144 s and 6.6 to 7.3 GB,
+and every column ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the stage's own extraction, SS with 5% OCV at 925 ps)
+     - release 1.0's base
+     - with spares
+   * - setup WNS at SS, TT, FF
+     - +15.81, +125.19, +174.19 ps
+     - +15.59, +124.99, +173.98 ps
+   * - hold WNS at SS, TT, FF
+     - +7.78, +7.93, +3.29 ps
+     - +7.97, +8.11, +3.32 ps
+   * - mean core_clk arrival at the port registers, SS, TT, FF
+     - 424.35, 318.55, 260.07 ps
+     - 424.44, 318.62, 260.12 ps
+   * - core_clk registers
+     - 12,361
+     - 12,457 (96 spare flops)
+   * - slew and capacitance violations
+     - 0, 0
+     - 0, 0
+   * - standard cells, taps and fill left out
+     - 97,711
+     - 98,719
+   * - placed utilisation (standard cells and macros over the core)
+     - 54.29%
+     - 54.52%
+
+The specification's 52% counts the scan netlist's cells before placement with the macros, and the outline
+was fixed on it. Placement, repair and the tree had already taken the base to 54.29%, and the spares add 0.23
+points on the fixed outline.
+
+The spare check (``make check-spares``) passes on the final database: 48 complete clusters, every input tied,
+every flop on an ungated leaf and on no chain, and every site sampled within 34.53 to 37.42 um of a spare of
+each kind (limit 45 um). Its first run failed all 96 flops, because it counted the tree builder's dummy loads
+on a leaf (``clkload*``, buffers with their outputs open) as sinks that are no registers, and it now leaves
+them out. ``make spare-cases`` passes: the check fails on the base without cluster 5_4 (15 kinds over the
+limit, the worst at 53.08 um), without a scan chain file, and without any spare. Whole sign-off of the base
+with spares is recorded in runs/signoff.csv.

@@ -114,6 +114,22 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0
      - 0 router markers; GDS clean on 120 of 600 windows; SIGNOFF PASS on both
      - 13,961 routed (sign-off)
+   * - base with spares (spares stage on release 1.0's base, 7b3363a)
+     - spares, finish, GDS and the whole sign-off run: SIGNOFF FAIL on routing (23 markers) and DRC (7 markers) beside the spare clusters
+     - +15.5 at SS, 925 ps (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0
+     - 23 routing markers; 7 DRC markers on 120 of 600 windows
+     - not read
+   * - ECO revision with spares (rounds 1 to 3 with the held route, 91488ab)
+     - rounds 1 to 3, final database and GDS; sign-off in runs/eco_rounds_spares.rst
+     - +4.27 at SS, 890 ps (the rounds' own)
+     - 0
+     - +3.3 at FF (the rounds' own)
+     - 0
+     - held route: 0 router markers; only the rounds' 24 nets differ from the base
+     - not read
 
 The pages:
 
@@ -142,3 +158,8 @@ The pages:
 * eco_budget_p10.rst: the signed-off base p10 timed at 890 ps, the slack histogram, the failing paths by unit and the plan of rounds; it supersedes the budget and the round-1 trial on p09.
 * release_1.0.rst: ``make signoff`` from a clean checkout, its times, the byte-for-byte comparison with the signed-off databases, the check of every README figure, and the ``--release`` runs of both configurations.
 * eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps; round 3: 4 cells touched, +4.65 ps at 890 ps), the ECO revision's sign-off, and what has not run.
+* eco_held_route.rst: the held ECO route tried on release 1.0's round 3 edit, its time and memory against the whole-die route, and the nets that each changed.
+* spare_distance.rst: the 45 um spare distance and the timing of a spare at that distance on a path at the median slack.
+* spares_stage.rst: the spares stage on the base, its figures before and after, the spare check, and the base's sign-off with spares.
+* floorplan_spares.png: the floorplan picture of the base with its spare clusters.
+* eco_rounds_spares.rst: the ECO rounds again from the base with spares, with the held route, and the nets that differ from the base.

@@ -57,5 +57,48 @@ every flop on an ungated leaf and on no chain, and every site sampled within 34.
 each kind (limit 45 um). Its first run failed all 96 flops, because it counted the tree builder's dummy loads
 on a leaf (``clkload*``, buffers with their outputs open) as sinks that are no registers, and it now leaves
 them out. ``make spare-cases`` passes: the check fails on the base without cluster 5_4 (15 kinds over the
-limit, the worst at 53.08 um), without a scan chain file, and without any spare. Whole sign-off of the base
-with spares is recorded in runs/signoff.csv.
+limit, the worst at 53.08 um), without a scan chain file, and without any spare. ``make check-vt`` passes
+(505 SLVT cells of 98,719, 0.51%).
+
+Sign-off
+--------
+
+The whole ``signoff run`` of signoff/dapitan_frm.toml on this database (-j 6, 35 minutes) ends in SIGNOFF
+FAIL: 27 checks passed, and frozen, routing and drc failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.0's base
+     - with spares
+   * - setup WNS at SS, TT, FF (func)
+     - +15.6, +124.7, +174.1 ps
+     - +15.53, +125.07, +173.66 ps
+   * - hold WNS at SS, TT, FF
+     - +7.9, +7.4, +3.3 ps
+     - +7.96, +7.95, +3.32 ps
+   * - IR drop, VDD and VSS
+     - 1.62%, 1.76%
+     - 1.62%, 1.76%
+   * - power on the workload, TT
+     - 185.2 mW
+     - 185.3 mW
+   * - placed cells, cells added against release 1.0, nets rerouted
+     - 97,711
+     - 98,719, 960, 113
+   * - routing markers, DRC markers in rules that stock blocks keep clean
+     - 0, 0
+     - 23, 7
+
+The frozen check against release 1.0's base (``base_without_spares.odb``) passed every kept item, and failed
+only because the configuration also named the fill (``FILLER_*``) under ``except``, which it does not count as
+a change: the entry is gone. Clock tree and logic each allowed 96 changes under ``spare_*``, the spare flops.
+
+The routing check found 23 markers, every one between a net that this stage routed with the held route (17
+``core_clk`` leaves, 6 tie nets) and a neighbour that it held: corner spacing on M2, M3 and M4, and end-of-line
+keep-out and spacing on M4. DRC found 7 markers on its 120 windows in M2.S.6, M3.S.6 and M4.S.2, all within
+10 um of spare clusters 2_0, 1_5, 2_5, 5_2 and 5_3. In the scratch session the held nets are special wiring,
+and the router does not hold its new wires to corner and end-of-line spacing against special wiring, so it
+reported no violation. The held route must check its nets against the held wiring as regular nets before
+the splice. Until then both checks stand in signoff/pending, and the base with spares is not signed off.

@@ -16,10 +16,9 @@ gds = "$flow/final.gds"
 [frozen]
 start = "$flow/base_without_spares.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-# spare_*: the 1,008 spare cells with their tie cells and tie nets, and the spare flops that join core_clk
-# leaf nets as added clock sinks; FILLER_*: the fill that the spares take the place of, since the finish stage
-# fills every row again after them
-except = ["spare_*", "FILLER_*"]
+# the 1,008 spare cells with their tie cells and tie nets, and the spare flops that join core_clk leaf nets
+# as added clock sinks; the fill that the spares take the place of is not counted as a change
+except = ["spare_*"]
 reason = "the spares stage adds spare cells, tie cells and tie nets (prefix spare_) into free sites of the routed base and joins the spare flops to core_clk leaf nets as new clock sinks, and the finish stage then fills the rows again, so the fill beside the spares differs; no other cell is added, moved or removed"
 
 [[mode]]

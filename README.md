@@ -2,11 +2,11 @@
 
 `dapitan_frm` is a flat ASAP7 block that re-frames a PCIe 6 / CXL 256-byte flit link inside a four-port x4 long-reach cable retimer, one instance per port. It terminates the data link layer on the host hop (west edge) and on the cable hop (east edge), each with its own sequence space, ack/NAK and replay, so the cable's round trip never reaches the host's replay timer. Each direction has a receiver with a CRC-64 check, a 32-flit holding buffer (8 x fakeram7_128x64), a transmitter that rewrites the DLP bytes and updates the CRC incrementally, and a 64-flit replay buffer (4 x fakeram_256x128). Configuration and counters are reached over AHB-Lite on the fabric clock. The base revision closes at 925 ps, and an ECO revision at 890 ps follows by timing ECO on the base's routed database.
 
-![floorplan of run p10](runs/floorplan_p10.png)
+![floorplan of the base with spare cells](runs/floorplan_spares.png)
 
-The picture is drawn from the final DEF of run p10 by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the pin groups on each edge and the reserved M7 stripes.
+The picture is drawn from the base's final DEF with spare cells (runs/spares_stage.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst). What stays open, and why, is listed under Status.
+Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. The current scripts add spare cells to both revisions and replace the ECO route (release 1.1, under way). With spares the base is not signed off: its routing and DRC checks fail on wires that the new route drew beside the spares (Status, Open). The table below gives release 1.0's signed-off figures, and the figures with spares follow it.
 
 ## Targets and results
 
@@ -43,6 +43,13 @@ Base revision at 925 ps. The figures come from run p10, built by `make` with the
 
 ## Status
 
+Release 1.1 is under way at this commit. It adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change. What has run:
+
+* The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst).
+* The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). Whole sign-off of the base with spares ends in SIGNOFF FAIL: timing, hold, IR, power, equivalence, the RTL comparison and 21 more checks pass, the frozen check against release 1.0's base failed only on an `except` entry that matched no change (removed since), and routing (23 markers) and DRC (7 markers) fail on wires that the held route drew beside the spares. Both misses stand in signoff/pending.
+* The ECO rounds ran again from the base with spares with the held route (`make eco-revision`); their figures are in runs/eco_rounds_spares.rst.
+* The metal-only trial's steps that need no layout run by `make trial`; its layout edit, GDS and sign-off have not run.
+
 Release 1.0 is commit 84f48b0 (tag `release-1.0`), and both revisions are signed off in it. `make signoff` ran once from a clean checkout of commit 561bc32 with an empty build folder, in 4 h 15 min on this machine: it rebuilt the base and the ECO revision byte for byte as they were signed off, both whole `signoff` runs ended in SIGNOFF PASS (28 and 29 checks passed, every figure equal to the ones below), and the own checks of both revisions passed. `signoff run --release` then ran on both configurations in this working copy at commit 84f48b0, on that rebuild: SIGNOFF PASS on both, 29 checks passed on the base and 30 on the ECO revision, none open, the lock check passing in both (runs/release_1.0.rst). Between 561bc32 and 84f48b0 only documents, the rerouted-nets report and its make targets changed, none of them read by the flow or by sign-off.
 
 The base revision at 925 ps was first signed off on run p10 (SIGNOFF PASS, 28 checks passed, none open; runs/p10_full_run.rst). The ECO revision at 890 ps comes from three ECO rounds on a copy of the base's final database, run by `make eco-rounds`, and the whole `signoff` run of `signoff/dapitan_frm_eco.toml` on round 3's database ends in SIGNOFF PASS (29 checks passed, none open; runs/eco_rounds.rst).
@@ -64,19 +71,24 @@ Closed:
 * The ECO revision's hand-off views (`make eco-views`) and own checks (`make eco-own-checks`: SLVT share, port-register skew on sign-off's parasitics, scan-shift simulation of all 16 chains), all passing on round 3's database.
 * Release 1.0 (commit 84f48b0): `make signoff` from a clean checkout with an empty build folder rebuilt both revisions byte for byte as signed off in 4 h 15 min, with every README figure equal, and `signoff run --release` passes on both configurations (runs/release_1.0.rst).
 * The gap between p10's recorded 25.0 ps of port-register skew and the 21.2 ps read since: p10's record quoted the clock-tree check's line for the `*_tx_ready` fanout registers, which read 25.0, 23.7 and 23.0 ps again on the release rebuild (runs/p10_full_run.rst, correction).
+* Release 1.0's ECO rounds redrew the 80 clock trunk nets and 48 other nets beside every edit and needed about 43 GB for each route: the held route now routes only the edit's nets (runs/eco_held_route.rst). The round scripts share their bound, flavour lookup, clock-cell hold and touch count through eco/paths.tcl, and keep dont_touch on cells that had it.
+* Spare-cell plan in the specification, with the 45 um distance and the timing of a spare at that distance on a median path (runs/spare_distance.rst), design review rows E1 to E5, the `spares` stage, the own spare check (`make check-spares`, `make eco-check-spares`), seen to fail on a database without one cluster, without a scan chain file and without spares (`make spare-cases`), and the scan-shift and floorplan checks leaving the spare prefix out.
+* `base_without_spares.odb`, the eco stage's database filled without spares, rebuilds release 1.0's base byte for byte and is the start of the base's frozen check.
+* The metal-only trial's steps that need no layout (`make trial`): the patched bench fails on the frozen RTL and passes on the patched RTL, the changed register (`u_counters.core_rdata[0]_reg`) is found by proof, refused on a patch that changes nothing and on one that renames a register, and the frozen synthesis netlist with one XNOR2 added is proven against the patched RTL.
 
 Open:
 
-* Nothing is open in sign-off for either revision.
+* Release 1.1 is not signed off. The held route checks its new wires only against the other nets as special wiring, against which the router does not hold corner and end-of-line spacing, so sign-off's routing check finds 23 markers and DRC 7 beside the spare clusters on the base (signoff/pending). The held route must check its nets against the held wiring as regular nets before it splices them, and the spares stage, the ECO rounds and the sign-off runs then go again.
+* The metal-only trial's layout edit (`make trial-layout`), its GDS and its whole sign-off have not run, and its `[frozen]` layers list is a draft until that run names the layers the change left alone.
+* `make signoff` has not run from a clean checkout at these scripts, and `signoff run --release` has not run on either revision with spares.
+* Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.
-* An ECO round's detailed route needs about 43 GB on this machine's 47 GB without swap, since its first passes sweep the whole die, so it runs in a session of its own (eco/reroute.tcl), and nothing memory-heavy may run beside it. Round 2's 18 nets and round 3's 2 nets took 28 and 32 minutes.
-* The frozen check counts 148 nets rerouted against the base, where the rounds routed 20 again. `make eco-rerouted` traced the difference to the detailed router: each round's route drew the clock trees' 80 trunk nets (non-default rule) again wherever the edit lay, along with 5 other clock nets and 43 signal nets, 37 of them beside the changed trunks (runs/eco_rounds.rst). The clock tree's structure is unchanged and its skew at SS moved from 21.2 to 21.7 ps, but its trunk wiring is not the base's. Why the router takes up those nets was not traced inside it.
-* The ECO round scripts repeat some code (round 3's faster-flavour lookup is round 1's, its edit summary and route steps round 2's). Moving it into eco/paths.tcl changes the scripts that made the signed-off database and reruns every round, so it waits for the next revision (runs/eco_rounds.rst).
 * Sign-off adds the specification's macro power (3 and 1.5 mW) to the stand-in macros' own Liberty power (2.9 mW of clock-pin energy and 0.13 mW of leakage), so IR drop and power are analysed at two and three times the stated macro power. The figures above carry that count.
 * CI took 32.5 minutes from an empty build folder on this machine (`.ci/run` at commit 36191ec's scripts, run here), against the aim of 20 and 46 before. Global placement alone takes 22.7 minutes, 12 routability iterations for a 2% gain in congestion; capping them changes the placement of the base, so it waits for a run that is not meant to become the base.
 * The cell count is nearly twice the estimate of 48,000, which is listed in the specification (Sizes).
 * The protocol models have known weaknesses, listed in the protocol model document (Known weaknesses): among them, the cycle model's two transmitters share their ack, NAK and timer procedures, and the cycle model has no liveness check.
 * The exception-counting script undercounts `shift`, because the kit's clock-gate view drops the rising clock edge when the test enable is held (specification, Timing exceptions); sign-off's own count stands.
+* The spare-distance check passes while any one interior cluster is missing, because every site is still within about 35 um of another cluster; only its cluster count catches that (runs/spare_distance.rst).
 
 ## Tools
 
@@ -90,6 +102,6 @@ The test command, as CI runs it, is:
 
 It runs `make ci`: the reference-model check, a four-state Icarus simulation in which no control output is unknown after reset (`make reset-check`), `signoff` on lock, design, bench, coverage and mutants, the flow from synthesis through the place stage, and then side by side the flow's checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies), the floorplan and scan targets, and `signoff --early` on the placed database.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`. The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log.
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`, `make spares` (the spare cells, between `eco` and `finish`), `make base-without-spares` (release 1.0's base, the start of the base's frozen check), `make check-spares` and `make spare-cases` (the spare check and its failing cases), and `make trial` with `make trial-layout`, `trial-gds` and `trial-signoff` (the metal-only trial, eco/trial.mk, which `make signoff` does not build). The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log.
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep flow results between checkouts. A stage reruns when the content of its inputs changes.

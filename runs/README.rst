@@ -163,3 +163,4 @@ The pages:
 * spares_stage.rst: the spares stage on the base, its figures before and after, the spare check, and the base's sign-off with spares.
 * floorplan_spares.png: the floorplan picture of the base with its spare clusters.
 * eco_rounds_spares.rst: the ECO rounds again from the base with spares, with the held route, and the nets that differ from the base.
+* trial_metal_eco.rst: the metal-only trial on the ECO revision with spares, the ID revision one up with one XNOR2 spare, and what it changed.

@@ -18,13 +18,12 @@ odb = "$trial/final.odb"
 gds = "$trial/final.gds"
 
 # metal-only change on the ECO revision's final database
-# The layers hold the top of the power grid alone until the change has been routed on a database with
-# spares. They are then every metal and via layer that neither the old nor the new wires of the changed
-# nets reach, as the layout script prints them.
+# The layers are every metal and via layer that neither the old nor the new wires of the changed nets reach,
+# as the layout script printed them for the trial (M1 to M5 and V1 to V4 are redrawn).
 [frozen]
 start = "$eco/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"

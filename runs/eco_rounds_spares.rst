@@ -59,3 +59,14 @@ took 7, 8 and 18 minutes, with 4 and 1 minutes of route, against release 1.0's 2
 by a round (23) or new (1, round 3's hold net), and none of the 80 clock trunk nets or any other net changed.
 The mean core_clk arrival after round 3 is 424.83, 318.10 and 259.15 ps at SS, TT and FF, against 424.87,
 318.12 and 259.16 ps on the base with spares. ``make eco-check-spares`` passes on the final database.
+
+Sign-off
+--------
+
+The whole ``signoff run`` of signoff/dapitan_frm_eco.toml on round 3's database ends in SIGNOFF FAIL: setup
++3.12 ps at SS, +122.4 at TT and +164.1 at FF at 890 ps, hold +6.73, +7.54 and +3.32 ps, IR 1.66% on VDD and
+1.81% on VSS, 190.7 mW on the workload, frozen (24 nets rerouted, 1 cell added), equivalence and the RTL
+comparison passing; routing fails on 49 markers and DRC on 17, corner and end-of-line spacing between the
+nets that the held route drew (in the spares stage and in rounds 2 and 3) and the wiring that it held, as on
+the base (runs/spares_stage.rst). Both stand in signoff/pending.
+

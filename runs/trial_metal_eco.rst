@@ -58,4 +58,9 @@ dont_touch cell, and set again after.
 Sign-off
 --------
 
-The whole sign-off run of signoff/dapitan_frm_trial.toml had not ended when this record was written.
+The whole ``signoff run`` of signoff/dapitan_frm_trial.toml ends in SIGNOFF FAIL: 27 checks pass, among them
+frozen (base layers, ports, pins, pin order, outline, and the layers V5 to M9 unchanged; 4 nets rerouted, no
+cell added), equivalence with the patched synthesis netlist, the RTL comparison with the patched RTL, and the
+bench. Setup is +4.12 ps at SS, +122.4 at TT and +164.1 at FF at 890 ps, hold +7.75, +7.54 and +3.32 ps. Routing
+(49 markers) and DRC (17) fail on exactly the ECO revision's markers, none of them on the trial's four nets, and
+``record`` fails because the run was not recorded. The trial is not signed off until its revision is.

@@ -47,7 +47,7 @@ Release 1.1 is under way at this commit. It adds 1,008 spare cells to both revis
 
 * The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst).
 * The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). Whole sign-off of the base with spares ends in SIGNOFF FAIL: timing, hold, IR, power, equivalence, the RTL comparison and 21 more checks pass, the frozen check against release 1.0's base failed only on an `except` entry that matched no change (removed since), and routing (23 markers) and DRC (7 markers) fail on wires that the held route drew beside the spares. Both misses stand in signoff/pending.
-* The ECO rounds ran again from the base with spares with the held route (`make eco-revision`); their figures are in runs/eco_rounds_spares.rst.
+* The ECO rounds ran again from the base with spares with the held route (`make eco-revision`) and close 890 ps (+3.12 ps at SS in sign-off, hold +3.32 ps at FF, IR 1.66% and 1.81%), and only the rounds' 24 nets differ from the base. Its whole sign-off ends in SIGNOFF FAIL on routing (49 markers) and DRC (17), for the same cause as the base (runs/eco_rounds_spares.rst).
 * The metal-only trial put the ID revision one up into the ECO revision with one XNOR2 spare 11.5 um from the changed register, rewiring 4 pins, routing 4 nets with every other net held and leaving V5 to M9 as they were (runs/trial_metal_eco.rst).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`), and both revisions are signed off in it. `make signoff` ran once from a clean checkout of commit 561bc32 with an empty build folder, in 4 h 15 min on this machine: it rebuilt the base and the ECO revision byte for byte as they were signed off, both whole `signoff` runs ended in SIGNOFF PASS (28 and 29 checks passed, every figure equal to the ones below), and the own checks of both revisions passed. `signoff run --release` then ran on both configurations in this working copy at commit 84f48b0, on that rebuild: SIGNOFF PASS on both, 29 checks passed on the base and 30 on the ECO revision, none open, the lock check passing in both (runs/release_1.0.rst). Between 561bc32 and 84f48b0 only documents, the rerouted-nets report and its make targets changed, none of them read by the flow or by sign-off.
@@ -79,7 +79,7 @@ Closed:
 Open:
 
 * Release 1.1 is not signed off. The held route checks its new wires only against the other nets as special wiring, against which the router does not hold corner and end-of-line spacing, so sign-off's routing check finds 23 markers and DRC 7 beside the spare clusters on the base (signoff/pending). The held route must check its nets against the held wiring as regular nets before it splices them, and the spares stage, the ECO rounds and the sign-off runs then go again.
-* The metal-only trial's whole sign-off run is recorded in runs/trial_metal_eco.rst when it ends.
+* The metal-only trial's whole sign-off ends in SIGNOFF FAIL on the ECO revision's own routing and DRC markers, none on the trial's nets; everything else passes (runs/trial_metal_eco.rst).
 * `make signoff` has not run from a clean checkout at these scripts, and `signoff run --release` has not run on either revision with spares.
 * Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.

@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 eco_rounds := $(sort $(patsubst eco/round%.tcl,%,$(wildcard eco/round*.tcl)))
 eco_chain := base $(addprefix round,$(eco_rounds))
 eco_last := round$(lastword $(eco_rounds))
-eco_inputs = eco/session.tcl eco/paths.tcl flow/eco_route.tcl flow/held_route.tcl flow/extract.tcl flow/settings.tcl flow/corners.tcl flow/rvt.tcl flow/extract.tcl constraints/func.sdc
+eco_inputs = eco/session.tcl eco/paths.tcl flow/eco_route.tcl flow/held_route.tcl flow/held_check.tcl flow/extract.tcl flow/settings.tcl flow/corners.tcl flow/rvt.tcl flow/extract.tcl constraints/func.sdc
 
 .PHONY: eco-revision eco-rounds eco-views views $(addprefix eco-round,$(eco_rounds))
 

@@ -144,7 +144,7 @@ $(TRIAL_DIR)/final_preview/registers.rpt: $(TRIAL_DIR)/final_term.txt eco/trial/
 # the change on the revision's final database, from its spares
 trial-layout: $(TRIAL_DIR)/final.odb
 
-$(TRIAL_DIR)/final.odb: $(TRIAL_ECO)/final.odb $(TRIAL_DIR)/final_term.txt eco/trial/apply.tcl flow/spare_plan.tcl flow/eco_route.tcl flow/held_route.tcl
+$(TRIAL_DIR)/final.odb: $(TRIAL_ECO)/final.odb $(TRIAL_DIR)/final_term.txt eco/trial/apply.tcl flow/spare_plan.tcl flow/eco_route.tcl flow/held_route.tcl flow/held_check.tcl
 	rm -f $@
 	read -r _ register d_net net cell kind < <(grep ^chosen $(TRIAL_DIR)/final_term.txt) && \
 	  TRIAL_IN=$< TRIAL_DIR=$(TRIAL_DIR) TRIAL_REGISTER="$$register" TRIAL_D_NET="$$d_net" TRIAL_TERM_NET="$$net" \

@@ -1,3 +1,10 @@
+# held route settings
+# Each pass after the first routes again the nets that the check finds beside held wiring, with an
+# obstruction over each marker grown by held_keepout, a little over one M2 or M3 pitch (36 nm), so that the
+# new wire keeps clear of the held corner or line end by at least a track.
+set held_keepout 0.04
+set held_passes 4
+
 # step timer
 set step_start [clock seconds]
 proc step_done {name} {
@@ -287,10 +294,152 @@ proc splice_wire {source target} {
   }
 }
 
+# a net's wiring box, or an empty list for a net without wires
+proc wire_box {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set box {}
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![llength $box]} {
+        set box $shape_box
+      } else {
+        lassign $box x1 y1 x2 y2
+        lassign $shape_box a1 b1 a2 b2
+        set box [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+      }
+    }
+  }
+  return $box
+}
+
+# the routed nets' wiring boxes, grown by a margin and merged where they overlap
+proc check_boxes {names margin} {
+  set boxes {}
+  foreach name $names {
+    set box [wire_box [$::block findNet $name]]
+    if {![llength $box]} {
+      error "net $name has no wires to check"
+    }
+    lassign $box x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a1 b1 a2 b2
+        if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+          lset out $i [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+
+# the router's design-rule markers that touch the routed nets, from a check of this session's block
+# Each marker is a list: layer, box in database units, and the routed nets among its sources. A report
+# line that is not understood, a missing report or a check that stops is an error, never an empty list.
+proc check_held {prefix names} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set boxes [check_boxes $names [expr {3 * $dbu}]]
+  set output [open ${prefix}_check_boxes.txt w]
+  puts $output [join $boxes \n]
+  close $output
+  write_db ${prefix}_check.odb
+  set failed [catch {
+    exec env HELD_CHECK_DB=${prefix}_check.odb HELD_CHECK_BOXES=${prefix}_check_boxes.txt \
+      HELD_CHECK_REPORT=${prefix}_check /usr/bin/time -f "%e s %M kB" -o ${prefix}_check.time \
+      openroad -no_splash -exit flow/held_check.tcl > ${prefix}_check.log 2>@1
+  } message]
+  file delete ${prefix}_check.odb
+  if {$failed} {
+    error "check of the held route's nets failed ($message), see ${prefix}_check.log"
+  }
+  set input [open ${prefix}_check.log]
+  set log [read $input]
+  close $input
+  if {![string match "*held check done*" $log]} {
+    error "check of the held route's nets did not finish, see ${prefix}_check.log"
+  }
+  set routed [dict create]
+  foreach name $names {
+    dict set routed $name 1
+  }
+  set markers {}
+  set count 0
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    set report ${prefix}_check_$index.rpt
+    if {![file exists $report]} {
+      error "check of the held route's nets wrote no $report"
+    }
+    set input [open $report]
+    set lines [split [read $input] \n]
+    close $input
+    set sources {}
+    foreach line $lines {
+      if {[regexp {^violation type: (.+)$} $line -> type]} {
+        set sources {}
+      } elseif {[regexp {^\s+srcs: (.*)$} $line -> text]} {
+        set sources {}
+        foreach source [split [string trim $text]] {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            lappend sources [string map {\\ {}} $name]
+          }
+        }
+      } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                   $line -> x1 y1 x2 y2 layer]} {
+        incr count
+        set mine {}
+        foreach name $sources {
+          if {[dict exists $routed $name]} {
+            lappend mine $name
+          }
+        }
+        if {[llength $mine]} {
+          lappend markers [list $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                             [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] [lsort -unique $mine] $type $sources]
+        }
+      } elseif {[string trim $line] ne ""} {
+        error "line not understood in $report: $line"
+      }
+    }
+    # the report stays beside the stage for inspection
+  }
+  puts [format "held route check: %d boxes, %d markers, %d of them on the routed nets" [llength $boxes] $count \
+          [llength $markers]]
+  return $markers
+}
+
 # detailed route of the nets without wires, with every other net held
 # This session's block is written as DEF, the nets are routed in a scratch session in which every other
 # net is special wiring (flow/held_route.tcl), and their new wires are spliced back here. The router then
-# changes no other net, and its first passes skip the held nets. Returns the nets routed.
+# changes no other net, and its first passes skip the held nets. The router checks neither corner spacing nor
+# end-of-line rules from a special wire's corners and line ends, so the spliced block is checked by the
+# router's own checker in a session of its own (flow/held_check.tcl), over boxes round the routed nets; each
+# net that a marker touches loses its wires and is routed again, with every other net held and an obstruction
+# over each marker so far, until no marker touches a routed net or held_passes is spent, which is an error.
+# Returns the nets routed.
 proc route_held {prefix} {
   set names {}
   foreach net [$::block getNets] {
@@ -302,39 +451,68 @@ proc route_held {prefix} {
   if {![llength $names]} {
     error "no net without wires to route"
   }
-  write_def ${prefix}_held.def
-  set output [open ${prefix}_held_nets.txt w]
-  puts $output [join $names \n]
-  close $output
+  set dbu [$::block getDbUnitsPerMicron]
+  set margin [expr {round($::held_keepout * $dbu)}]
+  set to_route $names
+  set obstructions {}
+  for {set pass 1} {1} {incr pass} {
+    write_def ${prefix}_held.def
+    set output [open ${prefix}_held_nets.txt w]
+    puts $output [join $to_route \n]
+    close $output
+    set output [open ${prefix}_held_obstructions.txt w]
+    puts -nonewline $output [join $obstructions \n]
+    close $output
 
-  set failed [catch {
-    exec env HELD_DEF=${prefix}_held.def HELD_NETS=${prefix}_held_nets.txt HELD_OUT=${prefix}_held.odb \
-      HELD_PREFIX=${prefix}_held /usr/bin/time -f "%e s %M kB" -o ${prefix}_held.time \
-      openroad -no_splash -exit flow/held_route.tcl > ${prefix}_held.log 2>@1
-  } message]
-  if {$failed} {
-    error "held route of [llength $names] nets failed ($message), see ${prefix}_held.log"
-  }
-  set input [open ${prefix}_held.time]
-  set usage [read $input]
-  close $input
-  if {![regexp {([0-9.]+) s (\d+) kB} $usage -> seconds peak]} {
-    error "no time and memory in ${prefix}_held.time"
-  }
-  puts [format "held route: %d nets in %.0f s, peak memory %.1f GB" [llength $names] $seconds [expr {$peak / 1048576.0}]]
-
-  set scratch [odb::dbDatabase_create]
-  odb::read_db $scratch ${prefix}_held.odb
-  set scratch_block [[$scratch getChip] getBlock]
-  foreach name $names {
-    set source [$scratch_block findNet $name]
-    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
-      error "net $name has no wires in the scratch database"
+    set failed [catch {
+      exec env HELD_DEF=${prefix}_held.def HELD_NETS=${prefix}_held_nets.txt HELD_OUT=${prefix}_held.odb \
+        HELD_OBSTRUCTIONS=${prefix}_held_obstructions.txt HELD_PREFIX=${prefix}_held \
+        /usr/bin/time -f "%e s %M kB" -o ${prefix}_held.time \
+        openroad -no_splash -exit flow/held_route.tcl > ${prefix}_held.log 2>@1
+    } message]
+    if {$failed} {
+      error "held route of [llength $to_route] nets failed ($message), see ${prefix}_held.log"
     }
-    splice_wire $source [$::block findNet $name]
-    puts "routed $name"
+    set input [open ${prefix}_held.time]
+    set usage [read $input]
+    close $input
+    if {![regexp {([0-9.]+) s (\d+) kB} $usage -> seconds peak]} {
+      error "no time and memory in ${prefix}_held.time"
+    }
+    puts [format "held route pass %d: %d nets in %.0f s, peak memory %.1f GB" $pass [llength $to_route] $seconds \
+            [expr {$peak / 1048576.0}]]
+
+    set scratch [odb::dbDatabase_create]
+    odb::read_db $scratch ${prefix}_held.odb
+    set scratch_block [[$scratch getChip] getBlock]
+    foreach name $to_route {
+      set source [$scratch_block findNet $name]
+      if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+        error "net $name has no wires in the scratch database"
+      }
+      splice_wire $source [$::block findNet $name]
+      puts "routed $name"
+    }
+    odb::dbDatabase_destroy $scratch
+    file delete ${prefix}_held.def ${prefix}_held.odb
+
+    # the new wires checked against the held ones, and routed again around each marker
+    set markers [check_held ${prefix}_held $names]
+    if {![llength $markers]} break
+    set again {}
+    foreach marker $markers {
+      lassign $marker layer x1 y1 x2 y2 mine type sources
+      puts [format "held route pass %d marker %s on %s at (%.3f %.3f): %s" $pass $type $layer \
+              [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [join $sources " and "]]
+      lappend again {*}$mine
+      lappend obstructions [list $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
+                              [expr {$y2 + $margin}]]
+    }
+    if {$pass >= $::held_passes} {
+      error "held route: [llength $markers] markers left on the routed nets after $pass passes"
+    }
+    set to_route [lsort -unique $again]
+    destroy_wires $to_route
   }
-  odb::dbDatabase_destroy $scratch
-  file delete ${prefix}_held.def ${prefix}_held.odb
   return $names
 }

@@ -91,11 +91,11 @@ $(FLOW_DIR)/repair.hash: $(FLOW_DIR)/routed.odb FORCE
 
 # the eco stage takes its clock from CORE_PERIOD, which the later timing rounds tighten
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/repaired.odb FORCE
-	$(call content_hash,flow/eco.tcl flow/eco_route.tcl flow/held_route.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
+	$(call content_hash,flow/eco.tcl flow/eco_route.tcl flow/held_route.tcl flow/held_check.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
 
 # the spares stage times the base at CORE_PERIOD before and after the spares go in
 $(FLOW_DIR)/spares.hash: $(FLOW_DIR)/eco.odb FORCE
-	$(call content_hash,flow/spares.tcl flow/spare_plan.tcl flow/eco_route.tcl flow/held_route.tcl eco/paths.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
+	$(call content_hash,flow/spares.tcl flow/spare_plan.tcl flow/eco_route.tcl flow/held_route.tcl flow/held_check.tcl eco/paths.tcl flow/extract.tcl flow/corners.tcl flow/rvt.tcl $(stage_inputs) $<,$(FLOW_THREADS) $(CORE_PERIOD))
 
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/spares.odb FORCE
 	$(call content_hash,flow/finish.tcl $(stage_inputs) $<)

@@ -77,6 +77,19 @@ foreach net [$block getNets] {
   incr held
 }
 puts [format "held %d nets as %d special shapes, %d nets to route" $held $shapes [dict size $to_route]]
+
+# obstructions over the markers of earlier passes, one a line: layer and box in database units
+set tech [ord::get_db_tech]
+set input [open $::env(HELD_OBSTRUCTIONS)]
+set obstructions [split [string trim [read $input]] \n]
+close $input
+foreach line $obstructions {
+  if {[llength $line] != 5 || [$tech findLayer [lindex $line 0]] eq "NULL"} {
+    error "obstruction '$line' in $::env(HELD_OBSTRUCTIONS) is not a layer and four coordinates"
+  }
+  odb::dbObstruction_create $block [$tech findLayer [lindex $line 0]] {*}[lrange $line 1 4]
+}
+puts "[llength $obstructions] obstructions over earlier markers"
 step_done hold
 
 # route

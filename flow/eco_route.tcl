@@ -1,8 +1,12 @@
 # held route settings
-# Each pass after the first routes again the nets that the check finds beside held wiring, with an
-# obstruction over each marker grown by held_keepout, a little over one M2 or M3 pitch (36 nm), so that the
-# new wire keeps clear of the held corner or line end by at least a track.
-set held_keepout 0.04
+# Each pass after the first routes again the nets that the check finds beside held wiring. The held net's
+# shapes on the marker's layer next to the marker become obstructions, grown by the layer's keepout, so that
+# the router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held
+# corner or line end as the rule that it broke asks. A keepout is the widest of the layer's corner spacing,
+# end-to-end spacing and end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm:
+# M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker with no held net (a net's own notch) becomes an
+# obstruction itself, grown by the same keepout.
+set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
 set held_passes 4
 
 # step timer
@@ -321,6 +325,41 @@ proc wire_box {net} {
   return $box
 }
 
+# a net's wire and via shapes on a layer that come within reach of a box, clipped to the box grown by the reach,
+# so that a long held wire blocks its neighbouring tracks only beside the marker; a via counts by its whole box
+# where one of its layers is the layer
+proc shapes_near {net layer box reach} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  lassign $box x1 y1 x2 y2
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set found {}
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {$layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      } elseif {[[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[$shape xMax] < $x1 - $reach || [$shape xMin] > $x2 + $reach ||
+          [$shape yMax] < $y1 - $reach || [$shape yMin] > $y2 + $reach} continue
+      lappend found [list [expr {max([$shape xMin], $x1 - $reach)}] [expr {max([$shape yMin], $y1 - $reach)}] \
+                       [expr {min([$shape xMax], $x2 + $reach)}] [expr {min([$shape yMax], $y2 + $reach)}]]
+    }
+  }
+  return $found
+}
+
 # the routed nets' wiring boxes, grown by a margin and merged where they overlap
 proc check_boxes {names margin} {
   set boxes {}
@@ -452,7 +491,6 @@ proc route_held {prefix} {
     error "no net without wires to route"
   }
   set dbu [$::block getDbUnitsPerMicron]
-  set margin [expr {round($::held_keepout * $dbu)}]
   set to_route $names
   set obstructions {}
   for {set pass 1} {1} {incr pass} {
@@ -505,8 +543,26 @@ proc route_held {prefix} {
       puts [format "held route pass %d marker %s on %s at (%.3f %.3f): %s" $pass $type $layer \
               [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [join $sources " and "]]
       lappend again {*}$mine
-      lappend obstructions [list $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
-                              [expr {$y2 + $margin}]]
+      if {![dict exists $::held_keepout $layer]} {
+        error "held route: no keepout for a marker on $layer"
+      }
+      set grow [expr {round([dict get $::held_keepout $layer] * $dbu)}]
+      set held_shapes {}
+      foreach name $sources {
+        if {$name in $mine} continue
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+          error "held route: marker source $name is not a net"
+        }
+        lappend held_shapes {*}[shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]]
+      }
+      if {![llength $held_shapes]} {
+        set held_shapes [list [list $x1 $y1 $x2 $y2]]
+      }
+      foreach box $held_shapes {
+        lassign $box a1 b1 a2 b2
+        lappend obstructions [list $layer [expr {$a1 - $grow}] [expr {$b1 - $grow}] [expr {$a2 + $grow}] [expr {$b2 + $grow}]]
+      }
     }
     if {$pass >= $::held_passes} {
       error "held route: [llength $markers] markers left on the routed nets after $pass passes"

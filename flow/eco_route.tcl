@@ -1,10 +1,13 @@
 # held route settings
-# Each pass after the first routes again the nets that the check finds beside held wiring. The held net's
-# shapes on the marker's layer next to the marker become obstructions, grown by the layer's keepout, so that
-# the router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held
-# corner or line end as the rule that it broke asks. A keepout is the widest of the layer's corner spacing,
-# end-to-end spacing and end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm:
-# M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker with no held net (a net's own notch) becomes an
+# Each pass after the first routes again the nets that the check finds beside held wiring. A regular signal
+# net beside a marker is released and routed with them, both now regular nets that the router checks against
+# each other: a held neighbour can leave a pin no access but across the rule (a leaf's clock pin beside a
+# line end). A supply net or a net with a non-default rule (a clock trunk) stays held, and its shapes on the
+# marker's layer next to the marker become obstructions, grown by the layer's keepout, so that the router,
+# which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held corner or
+# line end as the rule asks. A keepout is the widest of the layer's corner spacing, end-to-end spacing and
+# end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3
+# 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch) becomes an
 # obstruction itself, grown by the same keepout.
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
 set held_passes 4
@@ -476,9 +479,9 @@ proc check_held {prefix names} {
 # changes no other net, and its first passes skip the held nets. The router checks neither corner spacing nor
 # end-of-line rules from a special wire's corners and line ends, so the spliced block is checked by the
 # router's own checker in a session of its own (flow/held_check.tcl), over boxes round the routed nets; each
-# net that a marker touches loses its wires and is routed again, with every other net held and an obstruction
-# over each marker so far, until no marker touches a routed net or held_passes is spent, which is an error.
-# Returns the nets routed.
+# net that a marker touches loses its wires and is routed again, with its regular neighbour at the marker
+# released beside it, and obstructions where the neighbour stays held (see held_keepout), until no marker
+# touches a routed net or held_passes is spent, which is an error. Returns the nets routed, released ones too.
 proc route_held {prefix} {
   set names {}
   foreach net [$::block getNets] {
@@ -554,9 +557,15 @@ proc route_held {prefix} {
         if {$net eq "NULL"} {
           error "held route: marker source $name is not a net"
         }
-        lappend held_shapes {*}[shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]]
+        if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+          lappend held_shapes {*}[shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]]
+        } else {
+          puts "held route pass $pass releases $name beside the marker"
+          lappend again $name
+          lappend names $name
+        }
       }
-      if {![llength $held_shapes]} {
+      if {![llength $held_shapes] && [llength $mine] == [llength $sources]} {
         set held_shapes [list [list $x1 $y1 $x2 $y2]]
       }
       foreach box $held_shapes {
@@ -564,6 +573,7 @@ proc route_held {prefix} {
         lappend obstructions [list $layer [expr {$a1 - $grow}] [expr {$b1 - $grow}] [expr {$a2 + $grow}] [expr {$b2 + $grow}]]
       }
     }
+    set names [lsort -unique $names]
     if {$pass >= $::held_passes} {
       error "held route: [llength $markers] markers left on the routed nets after $pass passes"
     }

@@ -10,7 +10,7 @@
 # 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch) becomes an
 # obstruction itself, grown by the same keepout.
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
-set held_passes 4
+set held_passes 6
 
 # step timer
 set step_start [clock seconds]

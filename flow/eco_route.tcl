@@ -1,14 +1,15 @@
 # held route settings
-# Each pass after the first routes again the nets that the check finds beside held wiring. A regular signal
-# net beside a marker is released and routed with them, both now regular nets that the router checks against
-# each other: a held neighbour can leave a pin no access but across the rule (a leaf's clock pin beside a
-# line end). A supply net or a net with a non-default rule (a clock trunk) stays held, and its shapes on the
-# marker's layer next to the marker become obstructions, grown by the layer's keepout, so that the router,
-# which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held corner or
-# line end as the rule asks. A keepout is the widest of the layer's corner spacing, end-to-end spacing and
-# end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3
-# 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch) becomes an
-# obstruction itself, grown by the same keepout.
+# Each pass after the first routes again the nets that the check finds beside held wiring. A regular signal net
+# beside a marker is released and routed with them, both now regular nets that the router checks against each
+# other: a held neighbour can leave a pin no access but across the rule (a leaf's clock pin beside a line end).
+# A supply net, a clock net or a net with a non-default rule stays held, so that the clock tree's wiring stays
+# as it was (a released tree net moved, and its new neighbours rippled through six passes without settling), and
+# its shapes on the marker's layer next to the marker become obstructions, grown by the layer's keepout, so that
+# the router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held
+# corner or line end as the rule asks. A keepout is the widest of the layer's corner spacing, end-to-end spacing
+# and end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3 0.031 -
+# 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch) becomes an obstruction itself,
+# grown by the same keepout.
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
 set held_passes 6
 
@@ -557,7 +558,7 @@ proc route_held {prefix} {
         if {$net eq "NULL"} {
           error "held route: marker source $name is not a net"
         }
-        if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"} {
           lappend held_shapes {*}[shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]]
         } else {
           puts "held route pass $pass releases $name beside the marker"

@@ -63,3 +63,38 @@ trial's database is not the ECO revision's, whose rounds run again from the base
 
 Not checked here: a held route of many nets at once (the spare stage routes about a hundred), and a net whose
 pin the held wiring leaves without access, which stops the scratch session with the router's message.
+
+Check against the held wiring
+-----------------------------
+
+The spares stage routed 113 nets with the held route, and the scratch session reported no violation, but
+sign-off's routing check on the base with spares found 23 markers (corner spacing on M2, M3 and M4, end-of-line
+spacing and keepout on M4) and its DRC 7, each between a net that the held route drew and one that it held.
+In the scratch session the held nets are special wiring, and the router checks neither corner spacing nor
+end-of-line rules from a special wire's corners and line ends: a new wire may pass a held corner or line end
+closer than the rule allows, while the router's own corners and line ends are checked.
+
+The held route now checks what it spliced. flow/held_check.tcl reads the spliced database in a session of
+its own, where every net is a regular net, and runs the router's checker (``drt::check_drc``) over boxes 3 um
+round the routed nets' wiring, merged where they overlap. A marker that touches a routed net sends that net
+round again, with the regular signal net on the marker's other side released and routed beside it, so that
+the router holds each against the other. A supply net or a net with a non-default rule (a clock trunk) is
+never released: its shapes beside the marker become obstructions, grown by the layer's keepout from the kit's
+spacing rules. A pass limit of six, a check that stops, a missing report or a report line that is not
+understood is an error.
+
+Runs made here, at 8 threads, on the spares stage's database of commit 10e5116:
+
+* The check alone, over the 113 nets that the spares stage routed (38 boxes, 162 s, 7.1 GB): 28 markers on
+  routed nets, among them all 23 of sign-off's routing markers, and 5 more on one tie net's own notch on M3
+  (``spare_5_1_tie_low`` at 175.57, 55.45 um), which sign-off's routing check did not list. The check thus
+  fails on the database that sign-off failed.
+* Four of those nets routed again with obstructions over the markers themselves: clean on the second pass.
+  Five, with ``clknet_leaf_154_core_clk_root_regs`` among them: that leaf's only access to its flop's clock
+  pin lies 3 nm beside a held M2 line end, so an obstruction there shorted it, and the scratch session failed.
+  With the neighbour released instead: markers on pass 1, 1 on pass 2 (between a released net and another
+  held net, which was released in turn), none on pass 3; 10 nets routed in all, 5 of them released
+  neighbours (``_018930_``, ``_038994_``, ``_059345_``, ``_061724_``, ``net906``).
+
+A released neighbour is one more net whose wiring differs from before; the stage's and rounds' records count
+them with the nets that they routed.

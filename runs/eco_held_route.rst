@@ -78,8 +78,8 @@ The held route now checks what it spliced. flow/held_check.tcl reads the spliced
 its own, where every net is a regular net, and runs the router's checker (``drt::check_drc``) over boxes 3 um
 round the routed nets' wiring, merged where they overlap. A marker that touches a routed net sends that net
 round again, with the regular signal net on the marker's other side released and routed beside it, so that
-the router holds each against the other. A supply net or a net with a non-default rule (a clock trunk) is
-never released: its shapes beside the marker become obstructions, grown by the layer's keepout from the kit's
+the router holds each against the other. A supply net, a clock net or a net with a non-default rule is never
+released: its shapes beside the marker become obstructions, grown by the layer's keepout from the kit's
 spacing rules. A pass limit of six, a check that stops, a missing report or a report line that is not
 understood is an error.
 
@@ -95,6 +95,12 @@ Runs made here, at 8 threads, on the spares stage's database of commit 10e5116:
   With the neighbour released instead: markers on pass 1, 1 on pass 2 (between a released net and another
   held net, which was released in turn), none on pass 3; 10 nets routed in all, 5 of them released
   neighbours (``_018930_``, ``_038994_``, ``_059345_``, ``_061724_``, ``net906``).
+
+In the spares stage's first run with releases, a clock tree net (``clknet_7_54__leaf_core_clk_root_regs``,
+which has no non-default rule) was released beside a leaf; once moved it met new neighbours, and the release
+rippled through six passes in that lattice column without settling, so the stage failed. Clock nets have been
+held since. The same leaf, routed again with three other nets of that column on the old database (4 threads),
+then settled on the third pass with 5 signal neighbours released and the tree net held behind an obstruction.
 
 A released neighbour is one more net whose wiring differs from before; the stage's and rounds' records count
 them with the nets that they routed.

@@ -400,6 +400,19 @@ proc check_boxes {names margin} {
   return $boxes
 }
 
+# a net's name in this session's block, from the checker's report, which escapes a bus bit's brackets; the
+# block keeps some names with the escapes and some without, so both are tried, and a name that is in neither
+# form is returned as the report gives it, for the caller to refuse
+proc db_net_name {name} {
+  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    set net [$::block findNet $form]
+    if {$net ne "NULL"} {
+      return [$net getName]
+    }
+  }
+  return $name
+}
+
 # the router's design-rule markers that touch the routed nets, from a check of this session's block
 # Each marker is a list: layer, box in database units, and the routed nets among its sources. A report
 # line that is not understood, a missing report or a check that stops is an error, never an empty list.
@@ -447,7 +460,7 @@ proc check_held {prefix names} {
         set sources {}
         foreach source [split [string trim $text]] {
           if {[regexp {^net:(.+)$} $source -> name]} {
-            lappend sources [string map {\\ {}} $name]
+            lappend sources [db_net_name $name]
           }
         }
       } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \

@@ -223,8 +223,33 @@ foreach name $changed_nets {
     lappend to_route $name
   }
 }
-if {$routed ne [lsort $to_route]} {
-  error "nets routed: $routed, changed: $to_route"
+# the held route may release a regular neighbour beside a design-rule marker and route it again: its old
+# wires, read from the input database, count among the layers redrawn as well as its new ones
+set released {}
+foreach name $routed {
+  if {$name ni $to_route} {
+    lappend released $name
+  }
+}
+foreach name $to_route {
+  if {$name ni $routed} {
+    error "changed net $name was not routed; nets routed: $routed"
+  }
+}
+puts "nets routed: [llength $to_route] changed, [llength $released] released beside them ([join $released { }])"
+if {[llength $released]} {
+  set input_db [odb::dbDatabase_create]
+  odb::read_db $input_db $in_db
+  set input_block [[$input_db getChip] getBlock]
+  foreach name $released {
+    set wire [[$input_block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      foreach layer [wire_layers $wire] {
+        dict set touched $layer 1
+      }
+    }
+  }
+  odb::dbDatabase_destroy $input_db
 }
 foreach name $routed {
   foreach layer [wire_layers [[$block findNet $name] getWire]] {

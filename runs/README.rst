@@ -158,7 +158,7 @@ The pages:
 * eco_budget_p10.rst: the signed-off base p10 timed at 890 ps, the slack histogram, the failing paths by unit and the plan of rounds; it supersedes the budget and the round-1 trial on p09.
 * release_1.0.rst: ``make signoff`` from a clean checkout, its times, the byte-for-byte comparison with the signed-off databases, the check of every README figure, and the ``--release`` runs of both configurations.
 * eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps; round 3: 4 cells touched, +4.65 ps at 890 ps), the ECO revision's sign-off, and what has not run.
-* eco_held_route.rst: the held ECO route tried on release 1.0's round 3 edit, its time and memory against the whole-die route, and the nets that each changed.
+* eco_held_route.rst: the held ECO route tried on release 1.0's round 3 edit, its time and memory against the whole-die route, the nets that each changed, and the check of its new wires against the held wiring that sign-off's routing misses led to.
 * spare_distance.rst: the 45 um spare distance and the timing of a spare at that distance on a path at the median slack.
 * spares_stage.rst: the spares stage on the base, its figures before and after, the spare check, and the base's sign-off with spares.
 * floorplan_spares.png: the floorplan picture of the base with its spare clusters.

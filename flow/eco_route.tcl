@@ -1,15 +1,16 @@
 # held route settings
-# Each pass after the first routes again the nets that the check finds beside held wiring. A regular signal net
-# beside a marker is released and routed with them, both now regular nets that the router checks against each
-# other: a held neighbour can leave a pin no access but across the rule (a leaf's clock pin beside a line end).
-# A supply net, a clock net or a net with a non-default rule stays held, so that the clock tree's wiring stays
-# as it was (a released tree net moved, and its new neighbours rippled through six passes without settling), and
-# its shapes on the marker's layer next to the marker become obstructions, grown by the layer's keepout, so that
-# the router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held
-# corner or line end as the rule asks. A keepout is the widest of the layer's corner spacing, end-to-end spacing
-# and end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3 0.031 -
-# 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch) becomes an obstruction itself,
-# grown by the same keepout.
+# Each pass after the first routes again the nets that the check finds beside held wiring. The held neighbour's
+# shapes on the marker's layer next to the marker become obstructions, grown by the layer's keepout, so that the
+# router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held corner
+# or line end as the rule asks. Where the same pair of nets meets again on a later pass (an obstruction can
+# cover a pin's only access, such as a leaf's clock pin 3 nm beside a held M2 line end), a regular signal
+# neighbour is released and routed with the net, both then regular nets that the router checks against each
+# other. Releasing at the first marker rippled: a released net met new neighbours, and one lattice column of
+# the spares stage did not settle in six passes. A supply net, a clock net or a net with a non-default rule is
+# never released, so the clock tree's wiring stays as it was. A keepout is the widest of the layer's corner
+# spacing, end-to-end spacing and end-of-line keepout in the kit's technology LEF, less its minimum spacing,
+# plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch)
+# becomes an obstruction itself, grown by the same keepout.
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
 set held_passes 6
 
@@ -495,7 +496,9 @@ proc check_held {prefix names} {
 # router's own checker in a session of its own (flow/held_check.tcl), over boxes round the routed nets; each
 # net that a marker touches loses its wires and is routed again, with its regular neighbour at the marker
 # released beside it, and obstructions where the neighbour stays held (see held_keepout), until no marker
-# touches a routed net or held_passes is spent, which is an error. Returns the nets routed, released ones too.
+# touches a routed net or held_passes is spent, which is an error. The scratch session's own count of
+# violations is then no verdict, since its obstructions stand over real pins. Returns the nets routed,
+# released ones too.
 proc route_held {prefix} {
   set names {}
   foreach net [$::block getNets] {
@@ -510,6 +513,7 @@ proc route_held {prefix} {
   set dbu [$::block getDbUnitsPerMicron]
   set to_route $names
   set obstructions {}
+  set pairs [dict create]
   for {set pass 1} {1} {incr pass} {
     write_def ${prefix}_held.def
     set output [open ${prefix}_held_nets.txt w]
@@ -571,7 +575,9 @@ proc route_held {prefix} {
         if {$net eq "NULL"} {
           error "held route: marker source $name is not a net"
         }
-        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"} {
+        set pair "[lindex $mine 0] $name"
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL" || ![dict exists $pairs $pair]} {
+          dict set pairs $pair 1
           lappend held_shapes {*}[shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]]
         } else {
           puts "held route pass $pass releases $name beside the marker"

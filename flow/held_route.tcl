@@ -114,8 +114,15 @@ foreach line [split [read $input] \n] {
 }
 close $input
 puts "markers per pass [join $markers {, }]"
+# With obstructions over earlier markers the router may report a short with one of them where it stands over
+# a pin's only access; the check of the spliced block in flow/held_check.tcl, which has no obstructions, is
+# then the verdict. Without obstructions any violation left is an error.
 if {[llength $markers] && [lindex $markers end] > 0} {
-  error "detailed route left [lindex $markers end] violations, listed in $::env(HELD_PREFIX)_drc.rpt"
+  if {[llength $obstructions]} {
+    puts "detailed route left [lindex $markers end] violations beside [llength $obstructions] obstructions, for the check"
+  } else {
+    error "detailed route left [lindex $markers end] violations, listed in $::env(HELD_PREFIX)_drc.rpt"
+  }
 }
 step_done detailed_route
 

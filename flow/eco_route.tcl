@@ -1,16 +1,17 @@
 # held route settings
 # Each pass after the first routes again the nets that the check finds beside held wiring. The held neighbour's
 # shapes on the marker's layer next to the marker become obstructions, grown by the layer's keepout, so that the
-# router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held corner
-# or line end as the rule asks. Where the same pair of nets meets again on a later pass (an obstruction can
-# cover a pin's only access, such as a leaf's clock pin 3 nm beside a held M2 line end), a regular signal
-# neighbour is released and routed with the net, both then regular nets that the router checks against each
-# other. Releasing at the first marker rippled: a released net met new neighbours, and one lattice column of
-# the spares stage did not settle in six passes. A supply net, a clock net or a net with a non-default rule is
-# never released, so the clock tree's wiring stays as it was. A keepout is the widest of the layer's corner
-# spacing, end-to-end spacing and end-of-line keepout in the kit's technology LEF, less its minimum spacing,
-# plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch)
-# becomes an obstruction itself, grown by the same keepout.
+# router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held
+# corner or line end as the rule asks. Where the same pair of nets meets at a second marker, on the same pass
+# (an end-of-line rule gives several markers at one line end) or on a later one (an obstruction can cover a
+# pin's only access, such as a leaf's clock pin 3 nm beside a held M2 line end), a regular signal neighbour is
+# released and routed with the net, both then regular nets that the router checks against each other. Releasing
+# at the first marker rippled: a released net met new neighbours, and one lattice column of the spares stage did
+# not settle in six passes. A supply net, a clock net or a net with a non-default rule is never released, so the
+# clock tree's wiring stays as it was. A keepout is the widest of the layer's corner spacing, end-to-end spacing
+# and end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3 0.031 -
+# 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch) becomes an obstruction itself,
+# grown by the same keepout.
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
 set held_passes 6
 

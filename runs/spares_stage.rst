@@ -102,3 +102,24 @@ keep-out and spacing on M4. DRC found 7 markers on its 120 windows in M2.S.6, M3
 and the router does not hold its new wires to corner and end-of-line spacing against special wiring, so it
 reported no violation. The held route must check its nets against the held wiring as regular nets before
 the splice. Until then both checks stand in signoff/pending, and the base with spares is not signed off.
+
+Runs with the checked held route
+--------------------------------
+
+The held route now checks its spliced wires with the router's checker and routes again round each marker
+(runs/eco_held_route.rst, Check against the held wiring). The spares stage ran again with it by ``make gds``
+at 12 threads; each failed run stopped the stage with an error, and no database was written:
+
+* Obstructions over the markers themselves: the second lattice column failed, since an obstruction covered
+  the only access of ``clknet_leaf_154_core_clk_root_regs`` to its flop's clock pin.
+* Every signal or clock neighbour released at its first marker: the fourth column did not settle in four
+  passes, after the clock tree net ``clknet_7_54__leaf_core_clk_root_regs`` had been released and moved. (A
+  second stage run wrote the same files at the same time in this run, so its figures are not kept.)
+* Clock nets held: columns 0 to 4 passed in 2 to 3 passes each, and the sixth column stopped on a neighbour
+  named by a bus bit (``c2h_write_data[217]``), whose escaped name the marker parser did not match; fixed.
+* With the names matched: the sixth column released one neighbour after another (``net8819``, ``net6477``,
+  ``net8814`` and 16 more) and was left with 9 markers after six passes.
+
+The stage now puts obstructions over the held neighbour's shapes first, and releases a signal neighbour only
+where the same pair meets at a second marker. That run was under way when this page was written; its figures
+are not here.

@@ -45,7 +45,7 @@ Base revision at 925 ps. The figures come from run p10, built by `make` with the
 
 Release 1.1 is under way at this commit. It adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change. What has run:
 
-* The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst).
+* The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker and routes again where a marker touches them (see Open).
 * The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). Whole sign-off of the base with spares ends in SIGNOFF FAIL: timing, hold, IR, power, equivalence, the RTL comparison and 21 more checks pass, the frozen check against release 1.0's base failed only on an `except` entry that matched no change (removed since), and routing (23 markers) and DRC (7 markers) fail on wires that the held route drew beside the spares. Both misses stand in signoff/pending.
 * The ECO rounds ran again from the base with spares with the held route (`make eco-revision`) and close 890 ps (+3.12 ps at SS in sign-off, hold +3.32 ps at FF, IR 1.66% and 1.81%), and only the rounds' 24 nets differ from the base. Its whole sign-off ends in SIGNOFF FAIL on routing (49 markers) and DRC (17), for the same cause as the base (runs/eco_rounds_spares.rst).
 * The metal-only trial put the ID revision one up into the ECO revision with one XNOR2 spare 11.5 um from the changed register, rewiring 4 pins, routing 4 nets with every other net held and leaving V5 to M9 as they were (runs/trial_metal_eco.rst).
@@ -78,7 +78,7 @@ Closed:
 
 Open:
 
-* Release 1.1 is not signed off. The held route checks its new wires only against the other nets as special wiring, against which the router does not hold corner and end-of-line spacing, so sign-off's routing check finds 23 markers and DRC 7 beside the spare clusters on the base (signoff/pending). The held route must check its nets against the held wiring as regular nets before it splices them, and the spares stage, the ECO rounds and the sign-off runs then go again.
+* Release 1.1 is not signed off. The sign-off runs above (base: routing 23 markers, DRC 7; ECO revision: 49 and 17) were made with a held route that checked its new wires only against the other nets as special wiring, from whose corners and line ends the router holds no spacing. The held route now checks what it spliced with the router's own checker (flow/held_check.tcl) and routes each net that a marker touches again, first around obstructions over the held neighbour's shapes and then, where the same pair meets again, with a signal neighbour released beside it; clock and supply nets are never released (runs/eco_held_route.rst). On the old spares database the check found all 23 of sign-off's routing markers. The spares stage, the ECO rounds, the trial and both sign-off runs have not yet run to the end with it, so the rows in signoff/pending stay.
 * The metal-only trial's whole sign-off ends in SIGNOFF FAIL on the ECO revision's own routing and DRC markers, none on the trial's nets; everything else passes (runs/trial_metal_eco.rst).
 * `make signoff` has not run from a clean checkout at these scripts, and `signoff run --release` has not run on either revision with spares.
 * Nothing else is open in sign-off for release 1.0's two revisions.

@@ -121,5 +121,31 @@ at 12 threads; each failed run stopped the stage with an error, and no database 
   ``net8814`` and 16 more) and was left with 9 markers after six passes.
 
 The stage now puts obstructions over the held neighbour's shapes first, and releases a signal neighbour only
-where the same pair meets at a second marker. That run was under way when this page was written; its figures
-are not here.
+where the same pair meets at a second marker. That run (scripts of commit 51777a4; 7e01208 changes only a
+comment) passed: 3,141 s and 7.7 GB at its peak (spares.time). Every lattice column
+ended with no marker on its routed nets, after 2 passes in columns 0, 2, 4 and 5 and 3 in columns 1 and 3.
+115 nets were routed: the 48 tie nets, the 65 joined leaves, and 2 signal neighbours released beside them
+(``_038994_``, beside the leaf whose only pin access lies 3 nm from its line end, and ``_061724_``, at an M4
+line end that gave several markers). No clock net but the 65 leaves was redrawn. The stage's own figures
+equal the first run's within 0.02 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the stage's own extraction, SS with 5% OCV at 925 ps)
+     - release 1.0's base
+     - with spares, checked held route
+   * - setup WNS at SS, TT, FF
+     - +15.81, +125.19, +174.19 ps
+     - +15.59, +124.99, +173.98 ps
+   * - hold WNS at SS, TT, FF
+     - +7.78, +7.93, +3.29 ps
+     - +7.97, +8.11, +3.31 ps
+   * - mean core_clk arrival at the port registers, SS, TT, FF
+     - 424.35, 318.55, 260.07 ps
+     - 424.44, 318.62, 260.12 ps
+   * - standard cells, placed utilisation
+     - 97,711, 54.29%
+     - 98,719, 54.52%
+
+Sign-off's routing and DRC checks on this database, and the whole sign-off run, follow below where they ran.

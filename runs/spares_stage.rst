@@ -148,4 +148,8 @@ equal the first run's within 0.02 ps:
      - 97,711, 54.29%
      - 98,719, 54.52%
 
-Sign-off's routing and DRC checks on this database, and the whole sign-off run, follow below where they ran.
+``signoff run signoff/dapitan_frm.toml --only routing,drc`` on this database (-j 12, 13 minutes): routing
+passed with no marker, and DRC passed on its 120 windows with no marker in a rule that stock blocks keep
+clean; each check failed only on its row in signoff/pending, under which nothing failed any more, and both
+rows are gone. ``make check-spares`` passes on it. The whole sign-off run of the base with spares has not
+run on this database, so the base with spares is not signed off yet.

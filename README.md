@@ -78,7 +78,7 @@ Closed:
 
 Open:
 
-* Release 1.1 is not signed off. The sign-off runs above (base: routing 23 markers, DRC 7; ECO revision: 49 and 17) were made with a held route that checked its new wires only against the other nets as special wiring, from whose corners and line ends the router holds no spacing. The held route now checks what it spliced with the router's own checker (flow/held_check.tcl) and routes each net that a marker touches again, first around obstructions over the held neighbour's shapes and then, where the same pair meets again, with a signal neighbour released beside it; clock and supply nets are never released (runs/eco_held_route.rst). On the old spares database the check found all 23 of sign-off's routing markers. The spares stage, the ECO rounds, the trial and both sign-off runs have not yet run to the end with it, so the rows in signoff/pending stay.
+* Release 1.1 is not signed off. The sign-off runs above (base: routing 23 markers, DRC 7; ECO revision: 49 and 17) were made with a held route that checked its new wires only against the other nets as special wiring, from whose corners and line ends the router holds no spacing. The held route now checks what it spliced with the router's own checker (flow/held_check.tcl) and routes each net that a marker touches again, first around obstructions over the held neighbour's shapes and then, where the same pair meets again, with a signal neighbour released beside it; clock and supply nets are never released (runs/eco_held_route.rst). The spares stage ran again with it at commit 51777a4 (115 nets routed, 2 of them released neighbours), and `signoff --only routing,drc` then passes on the base with spares (runs/spares_stage.rst), so the base's two rows left signoff/pending. Not run yet on these scripts: the base's whole sign-off run, the ECO rounds and their sign-off (the ECO revision's rows stay), and the trial.
 * The metal-only trial's whole sign-off ends in SIGNOFF FAIL on the ECO revision's own routing and DRC markers, none on the trial's nets; everything else passes (runs/trial_metal_eco.rst).
 * `make signoff` has not run from a clean checkout at these scripts, and `signoff run --release` has not run on either revision with spares.
 * Nothing else is open in sign-off for release 1.0's two revisions.

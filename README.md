@@ -6,7 +6,7 @@
 
 The picture is drawn from the base's final DEF with spare cells (runs/spares_stage.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. The current scripts add spare cells to both revisions and replace the ECO route (release 1.1, under way). With spares the base is not signed off: its routing and DRC checks fail on wires that the new route drew beside the spares (Status, Open). The table below gives release 1.0's signed-off figures, and the figures with spares are under Status.
+Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. The current scripts add spare cells to both revisions and replace the ECO route (release 1.1, under way). With spares the base is not signed off yet: its routing and DRC checks failed on wires that the new route drew beside the spares, and pass since the route checks its wires (commit 51777a4), but its whole sign-off run has not run again (Status, Open). The table below gives release 1.0's signed-off figures, and the figures with spares are under Status.
 
 ## Targets and results
 

@@ -2,6 +2,8 @@ SHELL := /bin/bash
 CONFIG := signoff/dapitan_frm.toml
 ECO_CONFIG := signoff/dapitan_frm_eco.toml
 JOBS ?= 8
+# extra options for the two whole signoff runs, such as --record to write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all model reference bench function early flow-checks check-floorplan reset-check ci signoff signoff-run signoff-base signoff-eco own-checks eco-own-checks check-vt check-clock-tree scan-shift check-spares eco-check-vt eco-check-clock-tree eco-scan-shift eco-check-spares spare-cases
 
@@ -50,10 +52,10 @@ signoff:
 signoff-run: signoff-base signoff-eco
 
 signoff-base: $(FLOW_DIR)/base_without_spares.odb
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco:
-	signoff run $(ECO_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out build/signoff/eco -j $(JOBS)
+	signoff run $(ECO_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out build/signoff/eco -j $(JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: check-floorplan check-vt check-clock-tree scan-shift check-spares reset-check
 

@@ -164,3 +164,4 @@ The pages:
 * floorplan_spares.png: the floorplan picture of the base with its spare clusters.
 * eco_rounds_spares.rst: the ECO rounds again from the base with spares, with the held route, and the nets that differ from the base.
 * trial_metal_eco.rst: the metal-only trial on the ECO revision with spares, the ID revision one up with one XNOR2 spare, and what it changed.
+* release_1.1.rst: release 1.1's clean rebuild so far: the base with spares rebuilt from an empty build folder, its ``--release`` and ``--record`` sign-off runs (SIGNOFF PASS) and own checks, and the ECO rounds that stopped in round 2.

@@ -70,3 +70,56 @@ comparison passing; routing fails on 49 markers and DRC on 17, corner and end-of
 nets that the held route drew (in the spares stage and in rounds 2 and 3) and the wiring that it held, as on
 the base (runs/spares_stage.rst). Both stand in signoff/pending.
 
+
+Rounds with the checked held route
+----------------------------------
+
+The held route now checks its spliced wires with the router's checker and routes again round each marker
+(runs/eco_held_route.rst, Check against the held wiring). The rounds ran again with it by ``make
+eco-revision``, as part of the clean rebuild of release 1.1 (runs/release_1.1.rst), from the base with spares
+that the same rebuild made.
+
+Round 1 routes nothing and gave the same figures as above: -12.08 to -5.34 ps at SS, 1 failing endpoint, 164
+swaps, SLVT 669 of 98,719, in 413 s at 7.2 GB. Round 2 made the same edit and left 22 nets for the held route
+(round 2's script took 525 s and 8.4 GB before it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - held route pass
+     - nets routed
+     - time, peak memory
+     - markers on the routed nets after the splice
+   * - 1, every other net held
+     - 22
+     - 218 s, 10.3 GB
+     - 34 (corner spacing on M2 and M3, end-of-line on M2 and M3, metal spacing), of 306 markers in the 3
+       boxes checked
+   * - 2, obstructions over the held neighbours' shapes at those markers
+     - 12
+     - 2,263 s, 11.3 GB
+     - 21, of 326; the router itself ended its 40 iterations with 17 violations (shorts with the
+       obstructions and with held nets), which a pass with obstructions tolerates
+   * - 3, with 6 signal neighbours released where a pair met again
+     - 17 (``net4410``, ``net4411``, ``net6338``, ``net6854``, ``net6878``, ``net6879`` and the released
+       ``_041801_``, ``_041929_``, ``_041993_``, ``_045262_``, ``net6940`` among them)
+     - 2,777 s, 11.4 GB (11 nets, against the 17 in the pass's net list)
+     - not known: the check after the splice was killed (below)
+
+The check's three boxes lie round round 2's edits (three cells resized, two with their pins swapped), and most
+markers lie between x = 140 and 175 um and y = 164 and 203 um. The edited cells' nets lost their wiring, and
+the held wiring beside them leaves no legal path for several of them. The obstructions of pass 2 make it worse, since they also block a net's only way
+to its pin, and the router then spends its 40 iterations on shorts that it cannot remove, which is why pass
+2 took 38 minutes where pass 1 took 4. Releasing one neighbour per pair that meets twice frees the region
+only a few nets at a time.
+
+The check after pass 3 did not finish: the kernel's out-of-memory killer stopped its session (signal 9) at
+26.5 GB, in its second box, while the base's record sign-off run shared the machine. The check's sessions in
+the spares stage peaked at 3.7 to 5.9 GB; why this one grew to 26.5 GB was not traced. The route then stopped
+with its error, as a check that can't run must, and ``make signoff`` stopped with it (exit 2, at 02:11 UTC).
+The ECO revision with spares was therefore not built again and is not signed off. The rounds' table above, from the held route before its check, still stands for what the
+rounds change; its sign-off fails for the markers that the check now finds. Planned change, not yet run: at
+a marker, release every regular signal net with a shape within a small window round it and route them
+together, as the whole-die route does round an edit, with clock, supply and non-default-rule nets still
+held; and stop a pass with obstructions once its violations stop falling, instead of after 40 iterations.
+Both change the held route's scripts, so the base's eco and spares stages run again with them.

@@ -153,3 +153,51 @@ passed with no marker, and DRC passed on its 120 windows with no marker in a rul
 clean; each check failed only on its row in signoff/pending, under which nothing failed any more, and both
 rows are gone. ``make check-spares`` passes on it. The whole sign-off run of the base with spares has not
 run on this database, so the base with spares is not signed off yet.
+
+Whole sign-off of the base with spares
+--------------------------------------
+
+The machine was replaced before the next runs, so the build folder started empty, and ``make signoff`` rebuilt
+the base from a clean checkout of commit d4df88a (runs/release_1.1.rst). Its spares stage took 3,196 s and
+7.7 GB, routed the same 115 nets with the same 2 released neighbours, and gave the same stage figures as the
+run above; the layout picture came out byte for byte as runs/floorplan_spares.png.
+
+``signoff run signoff/dapitan_frm.toml --release`` on that database (-j 6, 45 minutes, in the project's working
+copy, with the lock compared) ends in SIGNOFF PASS: 30 checks passed, none open, and antenna, rebuilt, levels and
+faults had nothing to judge. The frozen check against release 1.0's base passes with 960 cells added, none
+removed, resized or moved, 115 nets rerouted, and 96 changes each in clock tree and logic allowed under
+``spare_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.0's base
+     - with spares, checked held route
+   * - setup WNS at SS, TT, FF (func; TNS 0 at each)
+     - +15.6, +124.7, +174.1 ps
+     - +13.85, +124.63, +173.66 ps
+   * - hold WNS at SS, TT, FF (func and shift)
+     - +7.9, +7.4, +3.3 ps
+     - +6.28, +7.51, +3.32 ps
+   * - port skew of core_clk at SS (limit 46.25 ps)
+     - 32.1 ps
+     - 32.2 ps
+   * - IR drop, VDD and VSS
+     - 1.62%, 1.76%
+     - 1.62% (11.3 mV), 1.76% (12.3 mV)
+   * - power on the workload, TT
+     - 185.2 mW
+     - 185.3 mW
+   * - routing, DRC on 120 windows
+     - 0, 0
+     - 0 rule violations, opens or shorts in 99,246 signal nets; 0 markers in the judged rules
+   * - placed cells, sign-off's utilisation figure
+     - 97,711
+     - 98,719, 54.92%
+
+Setup at SS is 1.7 ps lower than the stage's own +15.59 ps and than the whole run on the first spares database
+(+15.53 ps), on the same path (``host_tx_ready`` to ``u_c2h_tx.tx_data[178]_reg``), and hold at SS is 1.7 ps lower
+on the input path ``cable_link_up`` to ``cable_link_up_q_reg``. Both still pass; the cause of the difference
+from the stage's own extraction was not traced. The record run (``--record``) and the own checks on the same
+database are in runs/release_1.1.rst.

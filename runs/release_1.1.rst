@@ -1,0 +1,127 @@
+Release 1.1 (in progress)
+=========================
+
+Release 1.1 hands over both revisions with spare cells: the base at 925 ps and the ECO revision at 890 ps.
+This page records the clean rebuild by ``make signoff`` and the sign-off runs made on it. Release 1.1 is not
+complete: the base with spares is signed off, and the ECO revision with spares has not been rebuilt (below).
+
+Clean rebuild
+-------------
+
+The machine was replaced between sessions, and its build folder was gone. ``make signoff SIGNOFF_FLAGS=--record
+JOBS=6`` started on a fresh clone of commit d4df88a, whose ``build/`` was a link to an empty folder under
+/var/cache, on this machine (15 cores, 47 GB, no swap), at 21:47 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - largest steps and their peak memory
+   * - base flow to GDS, picture and ``base_without_spares.odb`` (``make gds picture base-without-spares``)
+     - 155 min (21:47 to 00:22)
+     - spares stage 53.3 min, 7.7 GB; detailed route 45.3 min, 43.4 GB; global route 17.4 min; global
+       placement 15.6 min
+   * - ECO rounds (``make eco-revision``)
+     - stopped in round 2 after 109 min (00:22 to 02:11)
+     - round 1 6.9 min, 7.2 GB; round 2 8.7 min, 8.4 GB before its held route, then three held-route passes
+       of 218, 2,263 and 2,777 s at up to 11.4 GB
+
+Release 1.0's base took 92 minutes to GDS. The spares stage adds 53 minutes, and the detailed route took 45
+minutes here against 38 then, on the same netlist and settings. The layout picture came out byte for byte as
+the committed runs/floorplan_spares.png, and the spares stage routed the same 115 nets, released the same two
+neighbours and gave the same stage figures as its run at commit 51777a4 (runs/spares_stage.rst). The
+databases of that earlier run were lost with the machine, so no database was compared byte for byte.
+
+Round 2's held route did not settle in three passes, and the check after the third was killed for want of
+memory while the base's record sign-off run (below) shared the machine; the route stopped with its error, and
+``make signoff`` with it (runs/eco_rounds_spares.rst, Rounds with the checked held route). The ECO revision,
+its views, its sign-off and its own checks were not built in this rebuild, and ``make signoff`` did not end.
+The base's views, which ``make signoff`` builds after the ECO rounds, were built by hand afterwards (below).
+
+Base with spares
+----------------
+
+Both whole ``signoff`` runs of the base ran in the project's working copy at commit d4df88a's flow and sign-off
+files (later commits change only documents), with ``build/`` linked to the clean rebuild's folder, beside the
+ECO rounds:
+
+.. code-block:: text
+
+   signoff run signoff/dapitan_frm.toml --release --out build/signoff/release_base -j 6        (45 min)
+   figures: ... power_mw=185.34 period_ns=0.925 setup_slack_ns=0.013851 hold_slack_ns=0.003315 timed_endpoints=55468
+   SIGNOFF PASS dapitan_frm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/dapitan_frm.toml --record --out build/signoff/full -j 6                  (about 51 min)
+   SIGNOFF PASS dapitan_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record run wrote the base's rows of runs/signoff.csv (``record`` has nothing to judge in a run that writes
+the file). Its 108 figures equal the release run's except the RTL simulation's run time, and every other check
+has the same status. Against release 1.0's rows, setup slack moved from 0.015621 to 0.013851 ns, hold slack
+from 0.003291 to 0.003315 ns, power from 185.16 to 185.35 mW, cell area from 13,961 to 14,091 um2 and wire
+length from 913,617 to 914,789 um; the release run had judged each within sign-off's 2% of release 1.0's rows.
+
+signoff/pending is empty, so nothing was open. The checks that had nothing to judge, with sign-off's reasons:
+``antenna`` (the kit has no antenna rules), ``rebuilt`` (no committed view is listed), ``levels`` (no macro
+is a hardened block), ``faults`` (no fault is listed). ``frozen`` passes against release 1.0's base: ports,
+pins, pin order, outline, placement, clock tree and logic with no change outside the ``except`` entries, 960
+cells added, 115 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, 925 ps)
+     - SS
+     - TT
+     - FF
+   * - setup WNS, TNS (func)
+     - +13.85 ps, 0
+     - +124.63 ps, 0
+     - +173.66 ps, 0
+   * - setup WNS (shift, 10 ns)
+     - +5,186.6 ps
+     - +5,297.4 ps
+     - +5,346.4 ps
+   * - hold WNS, TNS (func and shift)
+     - +6.28 ps, 0
+     - +7.51 ps, 0
+     - +3.32 ps, 0
+   * - port skew of core_clk (limit 46.25 ps)
+     - 32.2 ps
+     - 28.2 ps
+     - 28.9 ps
+
+IR drop 1.62% (11.3 mV) on VDD and 1.76% (12.3 mV) on VSS; power on the workload 185.3 mW at TT; 98,719
+placed cells without taps and fill; DRC with no marker in the judged rules on 120 of 600 windows; routing with
+no rule violation, open or short in 99,246 signal nets.
+
+The own checks on the same database, run by make with the databases marked as made (``make -o
+build/flow/final.odb -o build/flow/placed.odb ...``, so that this make could not start a flow stage beside the
+running rebuild), and the clock-tree check by hand with sign-off's parasitics of the release run:
+
+.. code-block:: text
+
+   check_vt: PASS              slvt_share 0.0051 (505 of 98,719), 98,208 LVT, 6 RVT
+   check_spares: PASS          1,008 of 1,008 planned, 48 of 48 clusters complete, largest distance 34.53 to
+                               37.42 um by kind (limit 45 um), spare flops on 65 ungated leaves
+   floorplan check passed      utilisation 0.5198, aspect 1.4986, 24 macros, pins 521/521/104/36, 17 M7
+                               stripes, 12,434 scan flops
+   scan_shift: PASS            16 chains, 15 x 824 or 825 and 1 x 73 flops
+   reset_xcheck: pass
+   spare-cases: PASS           fails without cluster 5_4 (15 kinds over 45 um, worst 53.08 um), without a
+                               scan chain file, and without spares
+   check_clock_tree: PASS      port registers' late deviation 21.2, 21.0, 21.3 ps at SS, TT, FF
+
+What this page does not show yet
+--------------------------------
+
+* The ECO revision with spares: its rounds with the checked held route, its sign-off with ``--record`` and
+  ``--release``, its own checks and ``make eco-rerouted``.
+* The metal-only trial on that revision and its sign-off (only its steps without layout ran: the patched bench
+  fails on the frozen RTL and passes on the patched RTL, the changed register is found and the two bad patches
+  refused, and the patched synthesis netlist is proved against the patched RTL).
+* The hand-off views of both revisions.
+* A whole ``make signoff`` that ends, so its time against the six hours allowed, and the comparison of every
+  README figure with it.

@@ -6,49 +6,58 @@
 
 The picture is drawn from the base's final DEF with spare cells (runs/spares_stage.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. The current scripts add spare cells to both revisions and replace the ECO route (release 1.1, under way). With spares the base is not signed off yet: its routing and DRC checks failed on wires that the new route drew beside the spares, and pass since the route checks its wires (commit 51777a4), but its whole sign-off run has not run again (Status, Open). The table below gives release 1.0's signed-off figures, and the figures with spares are under Status.
+Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1 adds spare cells to both revisions and replaces the ECO route (below); it is under way. Its base with spares is signed off: rebuilt from a clean checkout of commit d4df88a, it passes `signoff run --release` (SIGNOFF PASS, 30 checks, none open) and its own checks (runs/release_1.1.rst). Its ECO revision with spares is not: the ECO rounds' held route did not settle in round 2 on that rebuild (Open). The table gives release 1.0's signed-off figures and the base with spares beside them.
 
 ## Targets and results
 
-Base revision at 925 ps. The figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees.
+Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins.
 
-| target | specification | base, measured | from |
-|---|---|---|---|
-| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | synthesis (7444575), `make check-vt` on p10 |
-| `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | specification, Sizes |
-| throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | bench `workload`, sign-off of p10 |
-| forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | bench `workload`, sign-off of p10 |
-| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | sign-off of p10 |
-| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | sign-off of p10 |
-| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
-| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | sign-off of p10 |
-| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | `make check-vt` on p10 |
-| utilisation | 52% | 51.98% placed | floorplan check on p10 |
-| outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | sign-off goal `die_area_um2`, floorplan check |
-| bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | sign-off of p10 |
-| coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | sign-off of p10 |
-| mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | sign-off of p10 |
-| equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | sign-off of p10 |
-| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | sign-off of p10 |
-| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | sign-off of p10 |
-| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | sign-off of p10 |
-| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | sign-off of round 3 |
-| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | sign-off of round 3 |
-| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | `scripts/check_eco_round.tcl`, PASS on each round |
-| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | sign-off of round 3 |
-| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | `make eco-check-vt` |
-| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | sign-off of round 3 |
-| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | sign-off of round 3 |
+| target | specification | release 1.0, measured | base with spares (1.1) | from |
+|---|---|---|---|---|
+| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
+| `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | 48 | specification, Sizes |
+| throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | 8 cycles | bench `workload`, sign-off of p10 |
+| forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | 18 gap-free, 20 with gaps | bench `workload`, sign-off of p10 |
+| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | sign-off of p10 |
+| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | sign-off of p10 |
+| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
+| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | sign-off of p10 |
+| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | `make check-vt` on p10 |
+| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | floorplan check on p10 |
+| outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | unchanged (frozen check) | sign-off goal `die_area_um2`, floorplan check |
+| bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | sign-off of p10 |
+| coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | sign-off of p10 |
+| mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 | sign-off of p10 |
+| equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | sign-off of p10 |
+| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | sign-off of p10 |
+| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | sign-off of p10 |
+| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | sign-off of p10 |
+| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | stitch stage, `make scan-shift` on p10 |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | sign-off of round 3 |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | sign-off of round 3 |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | `scripts/check_eco_round.tcl`, PASS on each round |
+| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | sign-off of round 3 |
+| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | `make eco-check-vt` |
+| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | sign-off of round 3 |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | sign-off of round 3 |
+
+## What release 1.1 changes against release 1.0
+
+* Spare cells in both revisions: 1,008 LVT cells in 48 clusters on a 6 by 8 lattice over the core (96 each of INVx2, BUFx4, NAND2x1, NOR2x1, XOR2x1 and SDFHx1; 48 each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XNOR2x1, AO22x1 with its INVx1 select inverter, TIEHIx1 and TIELOx1), put into the routed base by the `spares` stage (flow/spares.tcl) with no existing cell moved. Their inputs are tied through each cluster's TIELO, their outputs are open, the 96 spare flops are clocked from the nearest ungated `core_clk` leaf and are on no scan chain, and every spare is dont_touch through the ECO rounds. The plan, the 45 um distance and its timing are in the specification (Spare cells) and runs/spare_distance.rst; the stage's record is runs/spares_stage.rst.
+* The ECO route: the whole-die detailed route of flow/eco_route.tcl is replaced by the held route, which routes only an edit's nets in a session of its own with every other net held as special wiring, splices the new wires back, checks them against the held wiring with the router's checker (flow/held_check.tcl), and routes again where a marker touches them (runs/eco_held_route.rst). It is used by the post-route `eco` stage, the `spares` stage and every ECO round.
+* The ECO revision's three rounds start from the base with spares and route with the held route (runs/eco_rounds_spares.rst). With the held route before its check, only the rounds' own nets differed from the base and the clock trunks were unchanged; with the checked route, the rounds have not finished (Open).
+* The base's sign-off configuration has a `[frozen]` table against release 1.0's base (`base_without_spares.odb`, rebuilt by `make base-without-spares`), with the spares, their tie cells and the added clock sinks under `except`.
+* The own spare check (`make check-spares`, `make eco-check-spares`, failing cases by `make spare-cases`), and the scan-shift and floorplan checks leave the spare prefix out.
+* A metal-only ECO flow (eco/trial.mk, eco/trial/, signoff/dapitan_frm_trial.toml), tried on one change, the `ID` register's revision field one up, on the ECO revision (runs/trial_metal_eco.rst). The trial is not a released revision.
 
 ## Status
 
 Release 1.1 is under way at this commit. It adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change. What has run:
 
 * The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker and routes again where a marker touches them (see Open).
-* The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). Whole sign-off of the base with spares ends in SIGNOFF FAIL: timing, hold, IR, power, equivalence, the RTL comparison and 21 more checks pass, the frozen check against release 1.0's base failed only on an `except` entry that matched no change (removed since), and routing (23 markers) and DRC (7 markers) fail on wires that the held route drew beside the spares. Both misses stand in signoff/pending.
-* The ECO rounds ran again from the base with spares with the held route (`make eco-revision`) and close 890 ps (+3.12 ps at SS in sign-off, hold +3.32 ps at FF, IR 1.66% and 1.81%), and only the rounds' 24 nets differ from the base. Its whole sign-off ends in SIGNOFF FAIL on routing (49 markers) and DRC (17), for the same cause as the base (runs/eco_rounds_spares.rst).
-* The metal-only trial put the ID revision one up into the ECO revision with one XNOR2 spare 11.5 um from the changed register, rewiring 4 pins, routing 4 nets with every other net held and leaving V5 to M9 as they were (runs/trial_metal_eco.rst).
+* The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). The base with spares is signed off: rebuilt from a clean checkout of commit d4df88a with an empty build folder, its `signoff run --release` ends in SIGNOFF PASS (30 checks passed, lock and the frozen check against release 1.0's base among them, none open), its `--record` run is in runs/signoff.csv, and its own checks pass, the spare check and its failing cases included (runs/release_1.1.rst). Its first sign-off, with a held route that did not yet check its wires, had failed on routing (23 markers) and DRC (7) beside the spares.
+* The ECO rounds ran from the base with spares with the held route before it checked its wires (`make eco-revision`) and closed 890 ps (+3.12 ps at SS in sign-off), but sign-off found routing (49 markers) and DRC (17) misses beside the routed nets. With the checked held route, round 2 did not settle on the clean rebuild: after 2 passes it still had 21 markers on its nets, pass 2 alone took 38 minutes, and the check after pass 3 was killed for want of memory (runs/eco_rounds_spares.rst, Rounds with the checked held route).
+* The metal-only trial put the ID revision one up into the ECO revision (built with the unchecked held route) with one XNOR2 spare 11.5 um from the changed register, rewiring 4 pins, routing 4 nets with every other net held and leaving V5 to M9 as they were (runs/trial_metal_eco.rst).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`), and both revisions are signed off in it. `make signoff` ran once from a clean checkout of commit 561bc32 with an empty build folder, in 4 h 15 min on this machine: it rebuilt the base and the ECO revision byte for byte as they were signed off, both whole `signoff` runs ended in SIGNOFF PASS (28 and 29 checks passed, every figure equal to the ones below), and the own checks of both revisions passed. `signoff run --release` then ran on both configurations in this working copy at commit 84f48b0, on that rebuild: SIGNOFF PASS on both, 29 checks passed on the base and 30 on the ECO revision, none open, the lock check passing in both (runs/release_1.0.rst). Between 561bc32 and 84f48b0 only documents, the rerouted-nets report and its make targets changed, none of them read by the flow or by sign-off.
 
@@ -74,13 +83,15 @@ Closed:
 * Release 1.0's ECO rounds redrew the 80 clock trunk nets and 48 other nets beside every edit and needed about 43 GB for each route: the held route now routes only the edit's nets (runs/eco_held_route.rst). The round scripts share their bound, flavour lookup, clock-cell hold and touch count through eco/paths.tcl, and keep dont_touch on cells that had it.
 * Spare-cell plan in the specification, with the 45 um distance and the timing of a spare at that distance on a median path (runs/spare_distance.rst), design review rows E1 to E5, the `spares` stage, the own spare check (`make check-spares`, `make eco-check-spares`), seen to fail on a database without one cluster, without a scan chain file and without spares (`make spare-cases`), and the scan-shift and floorplan checks leaving the spare prefix out.
 * `base_without_spares.odb`, the eco stage's database filled without spares, rebuilds release 1.0's base byte for byte and is the start of the base's frozen check.
+* The base with spares (release 1.1's base revision): rebuilt from a clean checkout of commit d4df88a with an empty build folder, `signoff run --release` passes (30 checks, none open), the `--record` run is in runs/signoff.csv, and the own checks pass on it, the spare check and its failing cases included (runs/release_1.1.rst).
 * The metal-only trial's steps that need no layout (`make trial`): the patched bench fails on the frozen RTL and passes on the patched RTL, the changed register (`u_counters.core_rdata[0]_reg`) is found by proof, refused on a patch that changes nothing and on one that renames a register, and the frozen synthesis netlist with one XNOR2 added is proven against the patched RTL.
 
 Open:
 
-* Release 1.1 is not signed off. The sign-off runs above (base: routing 23 markers, DRC 7; ECO revision: 49 and 17) were made with a held route that checked its new wires only against the other nets as special wiring, from whose corners and line ends the router holds no spacing. The held route now checks what it spliced with the router's own checker (flow/held_check.tcl) and routes each net that a marker touches again, first around obstructions over the held neighbour's shapes and then, where the same pair meets again, with a signal neighbour released beside it; clock and supply nets are never released (runs/eco_held_route.rst). The spares stage ran again with it at commit 51777a4 (115 nets routed, 2 of them released neighbours), and `signoff --only routing,drc` then passes on the base with spares (runs/spares_stage.rst), so the base's two rows left signoff/pending. Not run yet on these scripts: the base's whole sign-off run, the ECO rounds and their sign-off (the ECO revision's rows stay), and the trial.
-* The metal-only trial's whole sign-off ends in SIGNOFF FAIL on the ECO revision's own routing and DRC markers, none on the trial's nets; everything else passes (runs/trial_metal_eco.rst).
-* `make signoff` has not run from a clean checkout at these scripts, and `signoff run --release` has not run on either revision with spares.
+* Release 1.1 is not complete. The base with spares is signed off, but the ECO revision with spares is not rebuilt: with the checked held route, round 2's 22 nets lie in a dense region where the held wiring leaves some of them no legal path, obstructions over the neighbours block pin access, and releasing one neighbour per pair that meets twice frees too little at a time (runs/eco_rounds_spares.rst). The planned change, not yet run, releases every regular signal net within a small window round a marker and stops a pass with obstructions once its violations stop falling; it changes the held route's scripts, so the base's eco and spares stages run again with it. On the clean rebuild the check after round 2's third pass was killed by the kernel for want of memory at 26.5 GB, with the base's sign-off run beside it, against 3.7 to 5.9 GB for the spares stage's checks; that growth is not traced.
+* Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The hand-off views of neither revision with spares are rebuilt.
+* `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS, against 92 in release 1.0, because the spares stage adds 53 minutes (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.
+* The base's sign-off setup slack at SS (+13.85 ps) is 1.7 ps below the spares stage's own figure (+15.59 ps) on the same path, and hold at SS 1.7 ps below the earlier run's; the cause was not traced.
 * Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.
 * Sign-off adds the specification's macro power (3 and 1.5 mW) to the stand-in macros' own Liberty power (2.9 mW of clock-pin energy and 0.13 mW of leakage), so IR drop and power are analysed at two and three times the stated macro power. The figures above carry that count.
@@ -102,6 +113,6 @@ The test command, as CI runs it, is:
 
 It runs `make ci`: the reference-model check, a four-state Icarus simulation in which no control output is unknown after reset (`make reset-check`), `signoff` on lock, design, bench, coverage and mutants, the flow from synthesis through the place stage, and then side by side the flow's checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies), the floorplan and scan targets, and `signoff --early` on the placed database.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`, `make spares` (the spare cells, between `eco` and `finish`), `make base-without-spares` (release 1.0's base, the start of the base's frozen check), `make check-spares` and `make spare-cases` (the spare check and its failing cases), and `make trial` with `make trial-layout`, `trial-gds` and `trial-signoff` (the metal-only trial, eco/trial.mk, which `make signoff` does not build). The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log.
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`, `make spares` (the spare cells, between `eco` and `finish`), `make base-without-spares` (release 1.0's base, the start of the base's frozen check), `make check-spares` and `make spare-cases` (the spare check and its failing cases), and `make trial` with `make trial-layout`, `trial-gds` and `trial-signoff` (the metal-only trial, eco/trial.mk, which `make signoff` does not build). The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv.
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep flow results between checkouts. A stage reruns when the content of its inputs changes.

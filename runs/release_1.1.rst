@@ -114,6 +114,11 @@ running rebuild), and the clock-tree check by hand with sign-off's parasitics of
                                scan chain file, and without spares
    check_clock_tree: PASS      port registers' late deviation 21.2, 21.0, 21.3 ps at SS, TT, FF
 
+The base's hand-off views were then built by ``make -j 3 -o build/flow/final.odb -o build/flow/final.gds
+base-views`` (the databases marked as made, as above): LEF, both netlists and SPEF in 78 s, the SDC of
+``func`` and ``shift``, and the Liberty of SS, TT and FF, each corner in a session of its own, in 61 to 90 s
+each at up to 2.1 GB. They were not compared with release 1.0's views, whose files went with the machine.
+
 What this page does not show yet
 --------------------------------
 
@@ -122,6 +127,8 @@ What this page does not show yet
 * The metal-only trial on that revision and its sign-off (only its steps without layout ran: the patched bench
   fails on the frozen RTL and passes on the patched RTL, the changed register is found and the two bad patches
   refused, and the patched synthesis netlist is proved against the patched RTL).
-* The hand-off views of both revisions.
+* The hand-off views of the ECO revision.
 * A whole ``make signoff`` that ends, so its time against the six hours allowed, and the comparison of every
   README figure with it.
+* The ECO revision's routing and drc rows left signoff/pending at commit d4df88a, ahead of the rebuild that was
+  to judge them; that rebuild did not reach the ECO revision's sign-off, so they have not been judged.

@@ -90,7 +90,7 @@ Open:
 
 * Release 1.1 is not complete. The base with spares is signed off, but the ECO revision with spares is not rebuilt: with the checked held route, round 2's 22 nets lie in a dense region where the held wiring leaves some of them no legal path, obstructions over the neighbours block pin access, and releasing one neighbour per pair that meets twice frees too little at a time (runs/eco_rounds_spares.rst). The planned change, not yet run, releases every regular signal net within a small window round a marker and stops a pass with obstructions once its violations stop falling; it changes the held route's scripts, so the base's eco and spares stages run again with it. On the clean rebuild the check after round 2's third pass was killed by the kernel for want of memory at 26.5 GB, with the base's sign-off run beside it, against 3.7 to 5.9 GB for the spares stage's checks; that growth is not traced.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.
-* `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS, against 92 in release 1.0, because the spares stage adds 53 minutes (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.
+* `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS, against 92 in release 1.0, mostly because the spares stage adds 53 minutes and the detailed route took 45 minutes against 38 (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.
 * The base's sign-off setup slack at SS (+13.85 ps) is 1.7 ps below the spares stage's own figure (+15.59 ps) on the same path, and hold at SS 1.7 ps below the earlier run's; the cause was not traced.
 * Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.

@@ -1,19 +1,34 @@
 # held route settings
-# Each pass after the first routes again the nets that the check finds beside held wiring. The held neighbour's
-# shapes on the marker's layer next to the marker become obstructions, grown by the layer's keepout, so that the
-# router, which holds a new wire to the minimum spacing from an obstruction, keeps it as far from the held
-# corner or line end as the rule asks. Where the same pair of nets meets at a second marker, on the same pass
-# (an end-of-line rule gives several markers at one line end) or on a later one (an obstruction can cover a
-# pin's only access, such as a leaf's clock pin 3 nm beside a held M2 line end), a regular signal neighbour is
-# released and routed with the net, both then regular nets that the router checks against each other. Releasing
-# at the first marker rippled: a released net met new neighbours, and one lattice column of the spares stage did
-# not settle in six passes. A supply net, a clock net or a net with a non-default rule is never released, so the
-# clock tree's wiring stays as it was. A keepout is the widest of the layer's corner spacing, end-to-end spacing
-# and end-of-line keepout in the kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3 0.031 -
-# 0.018, M4 and M5 0.048 - 0.024. A marker on a routed net alone (its own notch) becomes an obstruction itself,
-# grown by the same keepout.
+# The first pass routes the nets without wires, with every other net held as special wiring; the router checks
+# neither corner spacing nor end-of-line rules from a special wire's corners and line ends, so the spliced
+# wires are checked with every net regular, and a pass after the first works round each marker on a routed net.
+# Of the marker's two sides, the one with fewer wire and via shapes loses its wires and is routed again (a held
+# signal neighbour then joins the routed nets), and the other side, with every regular signal net that has a
+# wire or via shape on the marker's layer within held_window (um) of it, is free: it keeps its wires as a
+# regular net, with guides over its own wiring, so that the router checks the new wires against it and may
+# repair it where they meet. In round 2 of the ECO revision (22 nets, 34 markers after pass 1) the markers on
+# the routed nets went 34, 16, 3 over passes 1 to 3 so. Routing the marker's routed net again whatever its size,
+# with the same free nets, went 34, 12, 27: a net routed again whole meets new held neighbours along its length,
+# about one marker a net of 40 pins, and a few such nets were among round 2's. Free nets alone, with no net to
+# route, changed nothing, since the router's first iteration then has no work; and freeing every regular net
+# beside the new nets' guides (3,825 nets) took the router past 27 GB and 10 minutes with hundreds of
+# violations. Obstructions over a held signal neighbour's shapes covered a pin's only access (a leaf's clock pin
+# 3 nm beside a held M2 line end), and a pass then spent all its iterations on shorts with them.
+# A supply net, a clock net or a net with a non-default rule is never freed or routed again unless it is one
+# of the nets to route, so the clock tree's wiring stays as it was: where one of them is a marker's neighbour,
+# the routed net is routed again, and the neighbour's shapes on the marker's layer next to the marker become
+# obstructions, grown by the layer's keepout, so that the router, which holds a new wire to the minimum spacing
+# from an obstruction, keeps it as far from the held corner or line end as the rule asks. A keepout is the
+# widest of the layer's corner spacing, end-to-end spacing and end-of-line keepout in the kit's technology LEF,
+# less its minimum spacing, plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker with the
+# routed net as its only source becomes such an obstruction itself.
+# The check covers each routed net's shapes grown by held_check_margin (um), wider than any of those rules,
+# in tiles of held_check_tile (um).
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
-set held_passes 6
+set held_passes 8
+set held_window 0.1
+set held_check_tile 20
+set held_check_margin 1
 
 # step timer
 set step_start [clock seconds]
@@ -366,40 +381,153 @@ proc shapes_near {net layer box reach} {
   return $found
 }
 
-# the routed nets' wiring boxes, grown by a margin and merged where they overlap
-proc check_boxes {names margin} {
-  set boxes {}
+# the number of wire and via shapes of some nets
+proc wire_size {names} {
+  set size 0
   foreach name $names {
-    set box [wire_box [$::block findNet $name]]
-    if {![llength $box]} {
+    incr size [llength [wire_shapes [$::block findNet $name]]]
+  }
+  return $size
+}
+
+# a net's wire and via shapes, one a line: layer or via name and box in database units, sorted, so that two
+# wires with the same shapes in another order compare equal
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set shapes {}
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+# the layers of a wire or via shape
+proc shape_layers {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$shape getTechLayer] getName]]
+}
+
+# regular signal nets with a wire or via shape on a window's layer that meets the window; a window is a
+# layer and a box in database units
+# Supply, clock and non-default-rule nets, special nets and nets without wires are left out, as are the names
+# in skip. Every net's wiring is read once, and a shape outside the windows' common extent is passed over first.
+proc nets_in_windows {windows skip} {
+  if {![llength $windows]} {
+    return {}
+  }
+  lassign [lindex $windows 0] layer u1 v1 u2 v2
+  foreach window $windows {
+    lassign $window layer x1 y1 x2 y2
+    set u1 [expr {min($u1, $x1)}]
+    set v1 [expr {min($v1, $y1)}]
+    set u2 [expr {max($u2, $x2)}]
+    set v2 [expr {max($v2, $y2)}]
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" ||
+        [$net getName] in $skip} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set a1 [$shape xMin]
+        set b1 [$shape yMin]
+        set a2 [$shape xMax]
+        set b2 [$shape yMax]
+        if {$a2 < $u1 || $a1 > $u2 || $b2 < $v1 || $b1 > $v2} continue
+        set layers [shape_layers $shape]
+        foreach window $windows {
+          lassign $window layer x1 y1 x2 y2
+          if {$layer in $layers && $a2 >= $x1 && $a1 <= $x2 && $b2 >= $y1 && $b1 <= $y2} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} break
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# boxes to check round the routed nets: every wire and via shape grown by a margin, gathered in tiles of
+# held_check_tile (um) on a grid from the origin, each box the part of its tile that the grown shapes cover
+# The router's checker takes memory with a box's area faster than in proportion: a 53 by 110 um box round
+# one long routed net took 26.5 GB, a 20 by 20 um box in the same place 4.3 GB.
+proc check_boxes {names margin} {
+  set tile [expr {round($::held_check_tile * [$::block getDbUnitsPerMicron])}]
+  set tiles [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach name $names {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire eq "NULL"} {
       error "net $name has no wires to check"
     }
-    lassign $box x1 y1 x2 y2
-    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  }
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set out {}
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set joined 0
-      for {set i 0} {$i < [llength $out]} {incr i} {
-        lassign [lindex $out $i] a1 b1 a2 b2
-        if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
-          lset out $i [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
-          set joined 1
-          set merged 1
-          break
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set x1 [expr {[$shape xMin] - $margin}]
+        set y1 [expr {[$shape yMin] - $margin}]
+        set x2 [expr {[$shape xMax] + $margin}]
+        set y2 [expr {[$shape yMax] + $margin}]
+        for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
+          for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
+            set a1 [expr {max($x1, $i * $tile)}]
+            set b1 [expr {max($y1, $j * $tile)}]
+            set a2 [expr {min($x2, ($i + 1) * $tile)}]
+            set b2 [expr {min($y2, ($j + 1) * $tile)}]
+            if {[dict exists $tiles "$i $j"]} {
+              lassign [dict get $tiles "$i $j"] c1 d1 c2 d2
+              set a1 [expr {min($a1, $c1)}]
+              set b1 [expr {min($b1, $d1)}]
+              set a2 [expr {max($a2, $c2)}]
+              set b2 [expr {max($b2, $d2)}]
+            }
+            dict set tiles "$i $j" [list $a1 $b1 $a2 $b2]
+          }
         }
       }
-      if {!$joined} {
-        lappend out $box
-      }
     }
-    set boxes $out
   }
-  return $boxes
+  return [dict values $tiles]
 }
 
 # a net's name in this session's block, from the checker's report, which escapes a bus bit's brackets; the
@@ -420,7 +548,7 @@ proc db_net_name {name} {
 # line that is not understood, a missing report or a check that stops is an error, never an empty list.
 proc check_held {prefix names} {
   set dbu [$::block getDbUnitsPerMicron]
-  set boxes [check_boxes $names [expr {3 * $dbu}]]
+  set boxes [check_boxes $names [expr {round($::held_check_margin * $dbu)}]]
   set output [open ${prefix}_check_boxes.txt w]
   puts $output [join $boxes \n]
   close $output
@@ -492,14 +620,12 @@ proc check_held {prefix names} {
 # detailed route of the nets without wires, with every other net held
 # This session's block is written as DEF, the nets are routed in a scratch session in which every other
 # net is special wiring (flow/held_route.tcl), and their new wires are spliced back here. The router then
-# changes no other net, and its first passes skip the held nets. The router checks neither corner spacing nor
-# end-of-line rules from a special wire's corners and line ends, so the spliced block is checked by the
-# router's own checker in a session of its own (flow/held_check.tcl), over boxes round the routed nets; each
-# net that a marker touches loses its wires and is routed again, with its regular neighbour at the marker
-# released beside it, and obstructions where the neighbour stays held (see held_keepout), until no marker
-# touches a routed net or held_passes is spent, which is an error. The scratch session's own count of
-# violations is then no verdict, since its obstructions stand over real pins. Returns the nets routed,
-# released ones too.
+# changes no other net, and its first passes skip the held nets. The spliced block is checked by the router's
+# own checker in a session of its own (flow/held_check.tcl), over boxes round the routed nets, and each later
+# pass routes again one side of each marker, with the other side and the regular nets round it free (see the
+# settings above). A free net whose wiring changed is spliced back ('repaired') and checked with the rest.
+# Passes go on until no marker touches a routed or repaired net, or held_passes is spent, which is an error.
+# Returns the nets routed and repaired.
 proc route_held {prefix} {
   set names {}
   foreach net [$::block getNets] {
@@ -513,20 +639,19 @@ proc route_held {prefix} {
   }
   set dbu [$::block getDbUnitsPerMicron]
   set to_route $names
+  set free {}
   set obstructions {}
-  set pairs [dict create]
   for {set pass 1} {1} {incr pass} {
     write_def ${prefix}_held.def
-    set output [open ${prefix}_held_nets.txt w]
-    puts $output [join $to_route \n]
-    close $output
-    set output [open ${prefix}_held_obstructions.txt w]
-    puts -nonewline $output [join $obstructions \n]
-    close $output
+    foreach {file list} [list nets $to_route free $free obstructions $obstructions] {
+      set output [open ${prefix}_held_$file.txt w]
+      puts -nonewline $output [join $list \n]
+      close $output
+    }
 
     set failed [catch {
-      exec env HELD_DEF=${prefix}_held.def HELD_NETS=${prefix}_held_nets.txt HELD_OUT=${prefix}_held.odb \
-        HELD_OBSTRUCTIONS=${prefix}_held_obstructions.txt HELD_PREFIX=${prefix}_held \
+      exec env HELD_DEF=${prefix}_held.def HELD_NETS=${prefix}_held_nets.txt HELD_FREE=${prefix}_held_free.txt \
+        HELD_OUT=${prefix}_held.odb HELD_OBSTRUCTIONS=${prefix}_held_obstructions.txt HELD_PREFIX=${prefix}_held \
         /usr/bin/time -f "%e s %M kB" -o ${prefix}_held.time \
         openroad -no_splash -exit flow/held_route.tcl > ${prefix}_held.log 2>@1
     } message]
@@ -539,8 +664,8 @@ proc route_held {prefix} {
     if {![regexp {([0-9.]+) s (\d+) kB} $usage -> seconds peak]} {
       error "no time and memory in ${prefix}_held.time"
     }
-    puts [format "held route pass %d: %d nets in %.0f s, peak memory %.1f GB" $pass [llength $to_route] $seconds \
-            [expr {$peak / 1048576.0}]]
+    puts [format "held route pass %d: %d nets to route, %d free, in %.0f s, peak memory %.1f GB" $pass \
+            [llength $to_route] [llength $free] $seconds [expr {$peak / 1048576.0}]]
 
     set scratch [odb::dbDatabase_create]
     odb::read_db $scratch ${prefix}_held.odb
@@ -553,52 +678,99 @@ proc route_held {prefix} {
       splice_wire $source [$::block findNet $name]
       puts "routed $name"
     }
+    set moved 0
+    foreach name $free {
+      set source [$scratch_block findNet $name]
+      if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+        error "free net $name has no wires in the scratch database"
+      }
+      set target [$::block findNet $name]
+      if {[wire_shapes $source] ne [wire_shapes $target]} {
+        splice_wire $source $target
+        puts "repaired $name"
+        lappend names $name
+        incr moved
+      }
+    }
+    if {[llength $free]} {
+      puts "held route pass $pass: $moved of [llength $free] free nets changed"
+    }
     odb::dbDatabase_destroy $scratch
     file delete ${prefix}_held.def ${prefix}_held.odb
+    set names [lsort -unique $names]
 
-    # the new wires checked against the held ones, and routed again around each marker
+    # the new wires checked against the held ones; the routed nets at each marker are routed again in the next
+    # pass, with the regular nets round it free
     set markers [check_held ${prefix}_held $names]
     if {![llength $markers]} break
+    if {$pass >= $::held_passes} {
+      error "held route: [llength $markers] markers left on the routed nets after $pass passes"
+    }
     set again {}
+    set kept {}
+    set windows {}
+    set reach [expr {round($::held_window * $dbu)}]
     foreach marker $markers {
       lassign $marker layer x1 y1 x2 y2 mine type sources
       puts [format "held route pass %d marker %s on %s at (%.3f %.3f): %s" $pass $type $layer \
               [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [join $sources " and "]]
-      lappend again {*}$mine
+      lappend windows [list $layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] \
+                         [expr {$y2 + $reach}]]
       if {![dict exists $::held_keepout $layer]} {
         error "held route: no keepout for a marker on $layer"
       }
       set grow [expr {round([dict get $::held_keepout $layer] * $dbu)}]
-      set held_shapes {}
+      set movable {}
+      set fixed {}
       foreach name $sources {
         if {$name in $mine} continue
         set net [$::block findNet $name]
         if {$net eq "NULL"} {
           error "held route: marker source $name is not a net"
         }
-        set pair "[lindex $mine 0] $name"
-        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL" || ![dict exists $pairs $pair]} {
-          dict set pairs $pair 1
-          lappend held_shapes {*}[shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]]
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} {
+          lappend fixed $net
         } else {
-          puts "held route pass $pass releases $name beside the marker"
-          lappend again $name
-          lappend names $name
+          lappend movable $name
         }
       }
-      if {![llength $held_shapes] && [llength $mine] == [llength $sources]} {
-        set held_shapes [list [list $x1 $y1 $x2 $y2]]
+      # the smaller side of the marker is routed again, and the other keeps its wires, free: a net rerouted
+      # whole meets new held neighbours along its length, so rerouting a long net rippled
+      if {[llength $movable] && ![llength $fixed] &&
+          [wire_size $movable] < [wire_size $mine]} {
+        lappend again {*}$movable
+        lappend kept {*}$mine
+        continue
       }
-      foreach box $held_shapes {
-        lassign $box a1 b1 a2 b2
-        lappend obstructions [list $layer [expr {$a1 - $grow}] [expr {$b1 - $grow}] [expr {$a2 + $grow}] [expr {$b2 + $grow}]]
+      lappend kept {*}$movable
+      lappend again {*}$mine
+      foreach net $fixed {
+        foreach box [shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]] {
+          lassign $box a1 b1 a2 b2
+          lappend obstructions [list $layer [expr {$a1 - $grow}] [expr {$b1 - $grow}] [expr {$a2 + $grow}] \
+                                  [expr {$b2 + $grow}]]
+        }
       }
-    }
-    set names [lsort -unique $names]
-    if {$pass >= $::held_passes} {
-      error "held route: [llength $markers] markers left on the routed nets after $pass passes"
+      # a marker with no source but the routed net (seen at the end of a via's enclosure, which the scratch
+      # session's router does not flag) becomes an obstruction itself, grown by the keepout
+      if {![llength $movable] && ![llength $fixed]} {
+        lappend obstructions [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
+                                [expr {$y2 + $grow}]]
+      }
     }
     set to_route [lsort -unique $again]
+    foreach name $to_route {
+      if {$name ni $names} {
+        puts "held route pass $pass routes the neighbour $name again"
+        lappend names $name
+      }
+    }
+    set free {}
+    foreach name [lsort -unique [concat $kept [nets_in_windows $windows $to_route]]] {
+      if {$name ni $to_route} {
+        lappend free $name
+      }
+    }
     destroy_wires $to_route
   }
   return $names

@@ -4,8 +4,9 @@
     rerouted_nets.py BEFORE.def AFTER.def [ROUND_LOG ...]
 
 Each ROUND_LOG is a log of an ECO round or of its detailed route; its lines 'rerouted NAME',
-'rerouted for pin access NAME' and the held route's 'routed NAME' name the nets that the round routed again. The report then splits the changed nets into those the rounds routed and those that the detailed
-router changed beside them. Kinds:
+'rerouted for pin access NAME', and the held route's 'routed NAME' and 'repaired NAME' (a neighbour that the
+held route let the router repair beside a marker) name the nets that the round routed again. The report then
+splits the changed nets into those the rounds routed and those that the detailed router changed beside them. Kinds:
 
   routed by a round        named in a round's log
   new / removed            in one file only
@@ -90,7 +91,8 @@ def main(argv):
         try:
             with open(log) as source:
                 names = [match.group(1) for match in
-                         (re.match(r'(?:re)?routed (?:for pin access )?(\S+)\s*$', line) for line in source) if match]
+                         (re.match(r'(?:(?:re)?routed (?:for pin access )?|repaired )(\S+)\s*$', line) for line in source)
+                         if match]
         except OSError as error:
             print(f'rerouted_nets: FAIL: {error}')
             return 1

@@ -223,8 +223,8 @@ foreach name $changed_nets {
     lappend to_route $name
   }
 }
-# the held route may release a regular neighbour beside a design-rule marker and route it again: its old
-# wires, read from the input database, count among the layers redrawn as well as its new ones
+# the held route may let the router repair a regular neighbour beside a design-rule marker: its old wires,
+# read from the input database, count among the layers redrawn as well as its new ones
 set released {}
 foreach name $routed {
   if {$name ni $to_route} {
@@ -236,7 +236,7 @@ foreach name $to_route {
     error "changed net $name was not routed; nets routed: $routed"
   }
 }
-puts "nets routed: [llength $to_route] changed, [llength $released] released beside them ([join $released { }])"
+puts "nets routed: [llength $to_route] changed, [llength $released] repaired beside them ([join $released { }])"
 if {[llength $released]} {
   set input_db [odb::dbDatabase_create]
   odb::read_db $input_db $in_db

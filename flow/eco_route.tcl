@@ -1,29 +1,31 @@
 # held route settings
 # The first pass routes the nets without wires, with every other net held as special wiring; the router checks
 # neither corner spacing nor end-of-line rules from a special wire's corners and line ends, so the spliced
-# wires are checked with every net regular, and a pass after the first works round each marker on a routed net.
-# Of the marker's two sides, the one with fewer wire and via shapes loses its wires and is routed again (a held
-# signal neighbour then joins the routed nets), and the other side, with every regular signal net that has a
-# wire or via shape on the marker's layer within held_window (um) of it, is free: it keeps its wires as a
+# wires are checked with every net regular, and a pass after the first works round each marker on a routed
+# net. Of the marker's two sides, the one with fewer wire and via shapes loses its wires and is routed again
+# (a held signal neighbour then joins the routed nets), and the other side, with every regular signal net that
+# has a wire or via shape on the marker's layer within a window of it, is free: it keeps its wires as a
 # regular net, with guides over its own wiring, so that the router checks the new wires against it and may
-# repair it where they meet. In round 2 of the ECO revision (22 nets, 34 markers after pass 1) the markers on
-# the routed nets went 34, 16, 3 over passes 1 to 3 so. Routing the marker's routed net again whatever its size,
-# with the same free nets, went 34, 12, 27: a net routed again whole meets new held neighbours along its length,
-# about one marker a net of 40 pins, and a few such nets were among round 2's. Free nets alone, with no net to
-# route, changed nothing, since the router's first iteration then has no work; and freeing every regular net
-# beside the new nets' guides (3,825 nets) took the router past 27 GB and 10 minutes with hundreds of
-# violations. Obstructions over a held signal neighbour's shapes covered a pin's only access (a leaf's clock pin
-# 3 nm beside a held M2 line end), and a pass then spent all its iterations on shorts with them.
-# A supply net, a clock net or a net with a non-default rule is never freed or routed again unless it is one
-# of the nets to route, so the clock tree's wiring stays as it was: where one of them is a marker's neighbour,
-# the routed net is routed again, and the neighbour's shapes on the marker's layer next to the marker become
-# obstructions, grown by the layer's keepout, so that the router, which holds a new wire to the minimum spacing
-# from an obstruction, keeps it as far from the held corner or line end as the rule asks. A keepout is the
-# widest of the layer's corner spacing, end-to-end spacing and end-of-line keepout in the kit's technology LEF,
-# less its minimum spacing, plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker with the
-# routed net as its only source becomes such an obstruction itself.
-# The check covers each routed net's shapes grown by held_check_margin (um), wider than any of those rules,
-# in tiles of held_check_tile (um).
+# repair it where they meet. The window is held_window (um) after pass 1 and doubles with each later pass, so
+# that the router sees more of the crowded spot where markers stay. In round 2 of the ECO revision (22 nets)
+# the markers on the routed nets went 34, 16, 3, 1, 3, 2 over six passes with a window of 0.1 um throughout: a
+# free net that the router repaired met held neighbours just outside the window. Routing the marker's routed
+# net again whatever its size, with the same free nets, went 34, 12, 27: a net routed again whole meets new
+# held neighbours along its length, about one marker a net of 40 pins, and a few such nets were among round
+# 2's. Free nets alone, with no net to route, changed nothing, since the router's first iteration then has no
+# work; and freeing every regular net beside the new nets' guides (3,825 nets) took the router past 27 GB and
+# 10 minutes with hundreds of violations. Obstructions over a held signal neighbour's shapes covered a pin's
+# only access (a leaf's clock pin 3 nm beside a held M2 line end), and a pass then spent all its iterations on
+# shorts with them. A supply net, a clock net or a net with a non-default rule is never freed or routed again
+# unless it is one of the nets to route, so the clock tree's wiring stays as it was: where one of them is a
+# marker's neighbour, the routed net is routed again, and the neighbour's shapes on the marker's layer next to
+# the marker become obstructions, grown by the layer's keepout, so that the router, which holds a new wire to
+# the minimum spacing from an obstruction, keeps it as far from the held corner or line end as the rule asks.
+# A keepout is the widest of the layer's corner spacing, end-to-end spacing and end-of-line keepout in the
+# kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024.
+# A marker with the routed net as its only source becomes such an obstruction itself.
+# The check covers each routed net's shapes grown by held_check_margin (um), wider than any of those rules, in
+# tiles of held_check_tile (um).
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
 set held_passes 8
 set held_window 0.1
@@ -703,13 +705,10 @@ proc route_held {prefix} {
     # pass, with the regular nets round it free
     set markers [check_held ${prefix}_held $names]
     if {![llength $markers]} break
-    if {$pass >= $::held_passes} {
-      error "held route: [llength $markers] markers left on the routed nets after $pass passes"
-    }
     set again {}
     set kept {}
     set windows {}
-    set reach [expr {round($::held_window * $dbu)}]
+    set reach [expr {round($::held_window * (1 << ($pass - 1)) * $dbu)}]
     foreach marker $markers {
       lassign $marker layer x1 y1 x2 y2 mine type sources
       puts [format "held route pass %d marker %s on %s at (%.3f %.3f): %s" $pass $type $layer \
@@ -757,6 +756,9 @@ proc route_held {prefix} {
         lappend obstructions [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
                                 [expr {$y2 + $grow}]]
       }
+    }
+    if {$pass >= $::held_passes} {
+      error "held route: [llength $markers] markers left on the routed nets after $pass passes"
     }
     set to_route [lsort -unique $again]
     foreach name $to_route {

@@ -92,7 +92,8 @@ $(ECO_DIR)/rerouted_nets.rpt: $(ECO_DIR)/final.odb $(FLOW_DIR)/final.odb scripts
 	mv $@.new $@
 	@head -11 $@
 
-# the report on small cases: one that it reads, and three that it must refuse (a net entry without its ';',
+# the report on small cases: two that it reads (the second names a net by the held route's 'repaired' line),
+# and three that it must refuse (a net entry without its ';',
 # a round log that names a net that neither file has, a missing log)
 rerouted-cases:
 	@mkdir -p build/rerouted_cases
@@ -101,6 +102,9 @@ rerouted-cases:
 	grep -qx 'routed by a round	a' build/rerouted_cases/good.rpt
 	grep -qx 'taper flags only	clk_leaf' build/rerouted_cases/good.rpt
 	grep -qx 'clock, non-default rule	clk_trunk' build/rerouted_cases/good.rpt
+	python3 scripts/rerouted_nets.py tests/cases/rerouted_nets/before.def tests/cases/rerouted_nets/after.def \
+	  tests/cases/rerouted_nets/repaired.log > build/rerouted_cases/repaired.rpt
+	grep -qx 'routed by a round	a' build/rerouted_cases/repaired.rpt
 	sed 's/( 500 200 ) ( 800 \* ) ;/( 500 200 ) ( 800 * )/' tests/cases/rerouted_nets/after.def > build/rerouted_cases/broken.def
 	! python3 scripts/rerouted_nets.py tests/cases/rerouted_nets/before.def build/rerouted_cases/broken.def
 	! python3 scripts/rerouted_nets.py tests/cases/rerouted_nets/before.def tests/cases/rerouted_nets/after.def \

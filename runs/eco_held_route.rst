@@ -104,3 +104,69 @@ then settled on the third pass with 5 signal neighbours released and the tree ne
 
 A released neighbour is one more net whose wiring differs from before; the stage's and rounds' records count
 them with the nets that they routed.
+
+Repair round each marker
+------------------------
+
+Round 2 of the ECO revision with spares leaves 22 nets for the held route, several of them driven nets of 40
+pins or more in the crowded region at x = 140 to 175 um, y = 164 to 203 um. With the release rule above it did
+not settle on the clean rebuild of commit d4df88a (runs/eco_rounds_spares.rst), and the check after its third
+pass was killed at 26.5 GB. The trials below ran on that rebuild's ``round2_grouted.odb`` (round 2's database
+after its edit and global route) with eco/reroute.tcl at 12 threads, in a scratch copy of the working tree,
+one at a time except where said.
+
+The check's memory follows the area of its boxes faster than in proportion. The first of round 2's three boxes,
+3 um round one long routed net's wiring, was 53 by 110 um; checked alone on the base's database it took 148 s
+and 26.5 GB at 4 threads, and a 20 by 20 um box in the same corner 27 s and 4.3 GB. The check now covers each
+routed net's wire and via shapes grown by 1 um, gathered in 20 um tiles on a grid: round 2's first pass gave
+22 tiles, checked in 137 s at 5.5 GB, and found the same 34 markers on the routed nets as the three boxes did.
+
+Each trial's first pass is the same: 22 nets, 34 markers on them after the splice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule for the passes after the first
+     - markers on the routed nets, pass by pass
+     - what was seen
+   * - release (destroy and route again) every regular signal net with a shape on any layer within 0.3 um of
+       a marker
+     - 34, stopped in pass 2
+     - 445 nets released; the router's first iteration of pass 2 stood at 1,416 violations at 70%
+   * - keep the marker's nets and the regular nets within 0.1 um on the marker's layer as free nets: regular
+       nets with their wires and with guides over their own wiring; no net to route
+     - 34, 34
+     - the router's first iteration had no work, and none of the 80 free nets changed
+   * - route the marker's routed nets again, with the regular nets within 0.1 um free
+     - 34, 12, 27
+     - a routed net of 40 pins or more, routed again whole, met new held neighbours along its length
+   * - free every regular signal net within 0.3 um of the new nets' global-routing guides
+     - 34, stopped in pass 2
+     - 3,825 free nets; the router's first iteration took 6.4 minutes at 27 GB and left 551 violations
+   * - end keepouts: obstructions in front of every held line end and round every held via near the new nets'
+       guides, as deep as the layer's keepout, none over a pin of a net to route
+     - stopped in pass 1's scratch session
+     - 127,629 keepouts; they overlapped free and held wires that meet the real rules, and the first
+       iteration stood at 1,482 violations
+   * - route the held signal neighbour again, the marker's routed net free
+     - 34, 24
+     - the neighbours included nets of 40 pins or more
+   * - route the side with fewer wire and via shapes again, the other side and the regular nets within 0.1 um
+       free
+     - 34, 16, 3, 1, 3, 2 (error at the limit of six passes)
+     - pass 2: 27 nets routed, 53 free, 471 s; each later pass under 5 minutes; a free net that the router
+       repaired met held nets just outside the window
+   * - the same, with the window doubling each pass (0.1, 0.2, 0.4 um and on)
+     - see below
+     - run beside the base's rebuild
+
+The held route now keeps the last rule (``route_held`` in flow/eco_route.tcl, settings at the top of that
+file): after pass 1, the side of each marker with fewer wire and via shapes is routed again, and the other
+side, with every regular signal net within the window on the marker's layer, stays free. A supply, clock or
+non-default-rule neighbour is never freed; the routed net is routed again, with obstructions over that
+neighbour's shapes at the marker, as before. A marker whose only source is the routed net (seen twice at the
+end of a via's M3 or M2 enclosure, which the scratch session's router does not flag) becomes an obstruction.
+A free net whose wiring changed is spliced back and logged as ``repaired NAME``, which
+scripts/rerouted_nets.py counts among the nets that a round routed. A pass with obstructions stops after 16
+iterations: with obstructions, round 2's count on the clean rebuild fell from 250 to its floor of 28 in 7
+iterations, and the next 33 took about 70 s each without lowering it. The pass limit is now eight.

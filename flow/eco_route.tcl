@@ -9,21 +9,24 @@
 # repair it where they meet. The window is held_window (um) after pass 1 and doubles with each later pass, so
 # that the router sees more of the crowded spot where markers stay. In round 2 of the ECO revision (22 nets)
 # the markers on the routed nets went 34, 16, 3, 1, 3, 2 over six passes with a window of 0.1 um throughout: a
-# free net that the router repaired met held neighbours just outside the window. Routing the marker's routed
-# net again whatever its size, with the same free nets, went 34, 12, 27: a net routed again whole meets new
-# held neighbours along its length, about one marker a net of 40 pins, and a few such nets were among round
-# 2's. Free nets alone, with no net to route, changed nothing, since the router's first iteration then has no
-# work; and freeing every regular net beside the new nets' guides (3,825 nets) took the router past 27 GB and
-# 10 minutes with hundreds of violations. Obstructions over a held signal neighbour's shapes covered a pin's
-# only access (a leaf's clock pin 3 nm beside a held M2 line end), and a pass then spent all its iterations on
-# shorts with them. A supply net, a clock net or a net with a non-default rule is never freed or routed again
-# unless it is one of the nets to route, so the clock tree's wiring stays as it was: where one of them is a
-# marker's neighbour, the routed net is routed again, and the neighbour's shapes on the marker's layer next to
-# the marker become obstructions, grown by the layer's keepout, so that the router, which holds a new wire to
-# the minimum spacing from an obstruction, keeps it as far from the held corner or line end as the rule asks.
-# A keepout is the widest of the layer's corner spacing, end-to-end spacing and end-of-line keepout in the
-# kit's technology LEF, less its minimum spacing, plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024.
-# A marker with the routed net as its only source becomes such an obstruction itself.
+# free net that the router repaired met held neighbours just outside the window, and with the window doubling
+# the same net (about 700 shapes) was repaired again in pass 5 and met three more. A net that the router has
+# repaired once is therefore held in later passes, with obstructions over its shapes at a marker, as a clock
+# neighbour is. Routing the marker's routed net again whatever its size, with the same free nets, went 34, 12,
+# 27: a net routed again whole meets new held neighbours along its length, about one marker a net of 40 pins,
+# and a few such nets were among round 2's. Free nets alone, with no net to route, changed nothing, since the
+# router's first iteration then has no work; and freeing every regular net beside the new nets' guides (3,825
+# nets) took the router past 27 GB and 10 minutes with hundreds of violations. Obstructions over a held signal
+# neighbour's shapes covered a pin's only access (a leaf's clock pin 3 nm beside a held M2 line end), and a
+# pass then spent all its iterations on shorts with them. A supply net, a clock net or a net with a
+# non-default rule is never freed or routed again unless it is one of the nets to route, so the clock tree's
+# wiring stays as it was: where one of them is a marker's neighbour, the routed net is routed again, and the
+# neighbour's shapes on the marker's layer next to the marker become obstructions, grown by the layer's
+# keepout, so that the router, which holds a new wire to the minimum spacing from an obstruction, keeps it as
+# far from the held corner or line end as the rule asks. A keepout is the widest of the layer's corner
+# spacing, end-to-end spacing and end-of-line keepout in the kit's technology LEF, less its minimum spacing,
+# plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker with the routed net as its only source
+# becomes such an obstruction itself.
 # The check covers each routed net's shapes grown by held_check_margin (um), wider than any of those rules, in
 # tiles of held_check_tile (um).
 set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
@@ -642,6 +645,7 @@ proc route_held {prefix} {
   set dbu [$::block getDbUnitsPerMicron]
   set to_route $names
   set free {}
+  set repaired [dict create]
   set obstructions {}
   for {set pass 1} {1} {incr pass} {
     write_def ${prefix}_held.def
@@ -691,6 +695,7 @@ proc route_held {prefix} {
         splice_wire $source $target
         puts "repaired $name"
         lappend names $name
+        dict set repaired $name 1
         incr moved
       }
     }
@@ -735,14 +740,24 @@ proc route_held {prefix} {
       }
       # the smaller side of the marker is routed again, and the other keeps its wires, free: a net rerouted
       # whole meets new held neighbours along its length, so rerouting a long net rippled
+      # A net that the router has repaired once is not freed again: its repair, which need not stay near the
+      # marker, met new held neighbours, and freeing it again went round in circles. It is held, with
+      # obstructions over its shapes at the marker, as a clock neighbour is.
       if {[llength $movable] && ![llength $fixed] &&
           [wire_size $movable] < [wire_size $mine]} {
         lappend again {*}$movable
-        lappend kept {*}$mine
-        continue
+        set stay $mine
+      } else {
+        lappend again {*}$mine
+        set stay $movable
       }
-      lappend kept {*}$movable
-      lappend again {*}$mine
+      foreach name $stay {
+        if {[dict exists $repaired $name]} {
+          lappend fixed [$::block findNet $name]
+        } else {
+          lappend kept $name
+        }
+      }
       foreach net $fixed {
         foreach box [shapes_near $net $layer [list $x1 $y1 $x2 $y2] [expr {round(0.1 * $dbu)}]] {
           lassign $box a1 b1 a2 b2
@@ -769,7 +784,7 @@ proc route_held {prefix} {
     }
     set free {}
     foreach name [lsort -unique [concat $kept [nets_in_windows $windows $to_route]]] {
-      if {$name ni $to_route} {
+      if {$name ni $to_route && ![dict exists $repaired $name]} {
         lappend free $name
       }
     }

@@ -157,12 +157,24 @@ Each trial's first pass is the same: 22 nets, 34 markers on them after the splic
      - pass 2: 27 nets routed, 53 free, 471 s; each later pass under 5 minutes; a free net that the router
        repaired met held nets just outside the window
    * - the same, with the window doubling each pass (0.1, 0.2, 0.4 um and on)
-     - see below
-     - run beside the base's rebuild
+     - 34, 16, 3, 1, 3 (pass 5 stopped here to make room for the next trial)
+     - pass 5 repaired the same net of about 700 shapes (``net6854``) as before, 1.6 um and more from the
+       marker, and it met three held nets
+   * - the same, and a net that the router repaired once held in later passes, with obstructions at a
+       marker
+     - 34, 16, 3, 2, 10 (stopped after pass 5)
+     - pass 5 freed 50 nets in a 0.8 um window and the router changed 6 of them; the 10 markers lie between
+       x = 166 and 170 um and y = 167 and 201 um, 7 of them on ``net6854``, ``net6878`` and ``net6526``
 
-The held route now keeps the last rule (``route_held`` in flow/eco_route.tcl, settings at the top of that
-file): after pass 1, the side of each marker with fewer wire and via shapes is routed again, and the other
-side, with every regular signal net within the window on the marker's layer, stays free. A supply, clock or
+The last two trials ran one after the other, beside the base's rebuild (runs/release_1.1.rst), each from
+the same pass 1. Round 2 does not settle with any of these rules: each pass after the third changes one of
+the three large nets that run through the crowded spot, or a neighbour of one, and meets held wiring again
+a little further on. The pass limit of eight was not reached in a trial, and no trial reached a clean check.
+
+The held route at this commit keeps the last rule (``route_held`` in flow/eco_route.tcl, settings at the top
+of that file): after pass 1, the side of each marker with fewer wire and via shapes is routed again, and the
+other side, with every regular signal net within the window on the marker's layer, stays free; the window
+doubles each pass, and a net that the router has repaired once is held afterwards. A supply, clock or
 non-default-rule neighbour is never freed; the routed net is routed again, with obstructions over that
 neighbour's shapes at the marker, as before. A marker whose only source is the routed net (seen twice at the
 end of a via's M3 or M2 enclosure, which the scratch session's router does not flag) becomes an obstruction.
@@ -170,3 +182,10 @@ A free net whose wiring changed is spliced back and logged as ``repaired NAME``,
 scripts/rerouted_nets.py counts among the nets that a round routed. A pass with obstructions stops after 16
 iterations: with obstructions, round 2's count on the clean rebuild fell from 250 to its floor of 28 in 7
 iterations, and the next 33 took about 70 s each without lowering it. The pass limit is now eight.
+
+The spares stage settles with it: on the base's rebuild at commit f5eb790 every lattice column ended with no
+marker on its routed nets after two or three passes (runs/release_1.1.rst). Round 2 of the ECO revision does
+not, so the ECO revision is still not rebuilt (Open in the README). Not tried yet: freeing every regular net
+within a few micrometres of the edited cells from the first pass, which gives the router the whole crowded
+spot at once at a bounded cost, unlike the corridor along every guide; and an edit in round 2 that leaves
+the large nets' pins where they are.

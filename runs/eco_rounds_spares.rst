@@ -123,3 +123,8 @@ a marker, release every regular signal net with a shape within a small window ro
 together, as the whole-die route does round an edit, with clock, supply and non-default-rule nets still
 held; and stop a pass with obstructions once its violations stop falling, instead of after 40 iterations.
 Both change the held route's scripts, so the base's eco and spares stages run again with them.
+
+The held route has since changed to repair round each marker (runs/eco_held_route.rst, Repair round each
+marker). On round 2's globally routed database from the clean rebuild of d4df88a, the rules tried all left
+markers in the same crowded spot; the best reached 34, 16, 3, 1 markers over four passes and then rose again.
+The rounds have not run again with the held route of commit f5eb790, since round 2 does not settle with it.

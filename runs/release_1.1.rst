@@ -119,11 +119,52 @@ base-views`` (the databases marked as made, as above): LEF, both netlists and SP
 ``func`` and ``shift``, and the Liberty of SS, TT and FF, each corner in a session of its own, in 61 to 90 s
 each at up to 2.1 GB. They were not compared with release 1.0's views, whose files went with the machine.
 
+Base rebuilt with the repairing held route
+------------------------------------------
+
+The held route changed in this release after the clean rebuild above (commits bc357f7 to f5eb790;
+runs/eco_held_route.rst, Repair round each marker): each pass after the first now routes again one side of a
+marker and keeps the other side and the regular nets round it free, and the check runs in 20 um tiles. The
+spares stage uses the held route, so its content hash changed, and ``make gds picture base-without-spares``
+ran again at commit f5eb790 in this working copy, on the clean rebuild's build folder, from 07:08 UTC. It
+reran the eco stage and the spares stage and everything after them; the two earlier tries at commits bc357f7
+and 872f7ae were stopped in their spares stage when the rule changed.
+
+The rebuild ended at 08:29 UTC. The eco stage took 232 s and the spares stage 4,584 s at 8.3 GB, 1,388 s more
+than at d4df88a, for two reasons: each pass now checks its tiles (18 to 30 a column) and runs a further
+scratch session, and the held-route trials on round 2 (runs/eco_held_route.rst) shared the machine until
+07:54. Every one of the six lattice columns ended with no marker on its routed nets, after 2 or 3 passes:
+
+.. code-block:: text
+
+   column   markers on the routed nets after each pass
+   0        3, 0
+   1        3, 1, 0
+   2        7, 1, 0
+   3        5, 1, 0
+   4        1, 0
+   5        9, 0
+
+The stage routed 135 nets: the 48 tie nets, the 65 joined leaves, and 22 signal neighbours that it routed
+again or whose wiring the router repaired (5 of them repaired), against 115 nets with 2 released neighbours
+at d4df88a. Its own figures against those of the checked held route before this change (runs/spares_stage.rst, Runs with
+the checked held route): the same 1,008 spares of the 15 kinds in 48 clusters, 65 leaves joined, largest
+displacement 11.60 um, 599 spares moved off M1, V1 or M2 wires, 98,719 cells and utilisation 54.52% (54.29%
+without spares); setup after the stage +15.59, +124.99 and +173.98 ps at SS, TT and FF, as before; hold
++7.96, +8.11 and +3.31 ps against +7.97, +8.11 and +3.31; mean ``core_clk`` arrival at the port registers
+424.45, 318.62 and 260.12 ps against 424.44, 318.62 and 260.12. The picture
+came out byte for byte as runs/floorplan_spares.png. ``base_without_spares.odb`` was not rebuilt, since its
+inputs did not change.
+
+The base that this commit builds is therefore not the one signed off above, and it has not been signed off:
+its whole sign-off takes about 45 minutes, which did not fit before this session had to end.
+
 What this page does not show yet
 --------------------------------
 
-* The ECO revision with spares: its rounds with the checked held route, its sign-off with ``--record`` and
-  ``--release``, its own checks and ``make eco-rerouted``.
+* The base's sign-off at the held route of commit f5eb790 and later (above).
+* The ECO revision with spares: its rounds with the checked held route, which do not settle in round 2 yet,
+  its sign-off with ``--record`` and ``--release``, its own checks and ``make eco-rerouted``.
 * The metal-only trial on that revision and its sign-off (only its steps without layout ran: the patched bench
   fails on the frozen RTL and passes on the patched RTL, the changed register is found and the two bad patches
   refused, and the patched synthesis netlist is proved against the patched RTL).

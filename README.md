@@ -6,7 +6,7 @@
 
 The picture is drawn from the base's final DEF with spare cells (runs/spares_stage.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1 adds spare cells to both revisions and replaces the ECO route (below); it is under way. Its base with spares is signed off: rebuilt from a clean checkout of commit d4df88a, it passes `signoff run --release` (SIGNOFF PASS, 30 checks, none open) and its own checks (runs/release_1.1.rst). Its ECO revision with spares is not: the ECO rounds' held route did not settle in round 2 on that rebuild (Open). The table gives release 1.0's signed-off figures and the base with spares beside them.
+Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1 adds spare cells to both revisions and replaces the ECO route (below); it is under way. Its base with spares is signed off: rebuilt from a clean checkout of commit d4df88a, it passes `signoff run --release` (SIGNOFF PASS, 30 checks, none open) and its own checks (runs/release_1.1.rst). Its ECO revision with spares is not: the ECO rounds' held route does not settle in round 2 (Open). The held route changed after that rebuild, and the base that this commit builds is not signed off yet (Open). The table gives release 1.0's signed-off figures and the base with spares beside them.
 
 ## Targets and results
 
@@ -54,9 +54,9 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 
 Release 1.1 is under way at this commit. It adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change. What has run:
 
-* The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker and routes again where a marker touches them (see Open).
+* The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker, in 20 um tiles (5.5 GB where one large box took 26.5 GB), and works round each marker in further passes (see Open).
 * The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). The base with spares is signed off: rebuilt from a clean checkout of commit d4df88a with an empty build folder, its `signoff run --release` ends in SIGNOFF PASS (30 checks passed, lock and the frozen check against release 1.0's base among them, none open), its `--record` run is in runs/signoff.csv, and its own checks pass, the spare check and its failing cases included (runs/release_1.1.rst). Its first sign-off, with a held route that did not yet check its wires, had failed on routing (23 markers) and DRC (7) beside the spares.
-* The ECO rounds ran from the base with spares with the held route before it checked its wires (`make eco-revision`) and closed 890 ps (+3.12 ps at SS in sign-off), but sign-off found routing (49 markers) and DRC (17) misses beside the routed nets. With the checked held route, round 2 did not settle on the clean rebuild: after 2 passes it still had 21 markers on its nets, pass 2 alone took 38 minutes, and the check after pass 3 was killed for want of memory (runs/eco_rounds_spares.rst, Rounds with the checked held route).
+* The ECO rounds ran from the base with spares with the held route before it checked its wires (`make eco-revision`) and closed 890 ps (+3.12 ps at SS in sign-off), but sign-off found routing (49 markers) and DRC (17) misses beside the routed nets. With the checked held route, round 2 did not settle on the clean rebuild: after 2 passes it still had 21 markers on its nets, pass 2 alone took 38 minutes, and the check after pass 3 was killed for want of memory (runs/eco_rounds_spares.rst, Rounds with the checked held route). With the repairing held route of this commit it does not settle either (see Open).
 * The metal-only trial put the ID revision one up into the ECO revision (built with the unchecked held route) with one XNOR2 spare 11.5 um from the changed register, rewiring 4 pins, routing 4 nets with every other net held and leaving V5 to M9 as they were (runs/trial_metal_eco.rst).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`), and both revisions are signed off in it. `make signoff` ran once from a clean checkout of commit 561bc32 with an empty build folder, in 4 h 15 min on this machine: it rebuilt the base and the ECO revision byte for byte as they were signed off, both whole `signoff` runs ended in SIGNOFF PASS (28 and 29 checks passed, every figure equal to the ones below), and the own checks of both revisions passed. `signoff run --release` then ran on both configurations in this working copy at commit 84f48b0, on that rebuild: SIGNOFF PASS on both, 29 checks passed on the base and 30 on the ECO revision, none open, the lock check passing in both (runs/release_1.0.rst). Between 561bc32 and 84f48b0 only documents, the rerouted-nets report and its make targets changed, none of them read by the flow or by sign-off.
@@ -88,9 +88,10 @@ Closed:
 
 Open:
 
-* Release 1.1 is not complete. The base with spares is signed off, but the ECO revision with spares is not rebuilt: with the checked held route, round 2's 22 nets lie in a dense region where the held wiring leaves some of them no legal path, obstructions over the neighbours block pin access, and releasing one neighbour per pair that meets twice frees too little at a time (runs/eco_rounds_spares.rst). The planned change, not yet run, releases every regular signal net within a small window round a marker and stops a pass with obstructions once its violations stop falling; it changes the held route's scripts, so the base's eco and spares stages run again with it. On the clean rebuild the check after round 2's third pass was killed by the kernel for want of memory at 26.5 GB, with the base's sign-off run beside it, against 3.7 to 5.9 GB for the spares stage's checks; that growth is not traced.
+* Release 1.1 is not complete. The ECO revision with spares is not rebuilt: round 2 leaves 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried so far settles there. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
+* The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the base with spares that is signed off (column above, runs/release_1.1.rst) is the one built at commit d4df88a, and the base that this commit builds is not signed off yet. Its rebuild ran in this working copy with the build folder of that clean rebuild (runs/release_1.1.rst, Base rebuilt with the repairing held route).
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.
-* `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS, against 92 in release 1.0, mostly because the spares stage adds 53 minutes and the detailed route took 45 minutes against 38 (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.
+* `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS at commit d4df88a, against 92 in release 1.0, mostly because the spares stage adds 53 minutes and the detailed route took 45 minutes against 38 (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.
 * The base's sign-off setup slack at SS (+13.85 ps) is 1.7 ps below the spares stage's own figure (+15.59 ps) on the same path, and hold at SS 1.7 ps below the earlier run's; the cause was not traced.
 * Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.

@@ -156,13 +156,26 @@ without spares); setup after the stage +15.59, +124.99 and +173.98 ps at SS, TT 
 came out byte for byte as runs/floorplan_spares.png. ``base_without_spares.odb`` was not rebuilt, since its
 inputs did not change.
 
-The base that this commit builds is therefore not the one signed off above, and it has not been signed off:
-its whole sign-off takes about 45 minutes, which did not fit before this session had to end.
+``signoff run signoff/dapitan_frm.toml --release --out build/signoff/release_base_f5eb790 -j 14`` then ran on
+that database in the project's working copy at commit 16f7527 (the flow and sign-off files of f5eb790; the
+later commit changes only documents), alone on the machine, in 39 minutes at 15.3 GB:
+
+.. code-block:: text
+
+   figures: ... power_mw=185.34 period_ns=0.925 setup_slack_ns=0.015525 hold_slack_ns=0.003307 timed_endpoints=55468
+   SIGNOFF PASS dapitan_frm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lock, frozen (960 cells added against release 1.0's base), routing, drc and record (against the rows of the
+d4df88a build) passed with the rest. Setup WNS in ``func`` is +15.53, +125.08 and +173.85 ps at SS, TT and FF,
+TNS 0; hold WNS in both modes +7.94, +7.95 and +3.31 ps; IR drop at most 1.76% (12.3 mV); port skew 32.2 ps;
+utilisation in sign-off's count 54.92%. Setup at SS is now within 0.06 ps of the stage's own +15.59 ps, where
+the d4df88a build's sign-off read 1.7 ps less; the cause of that gap was not traced, and it is not seen here.
+No ``--record`` run was made of this database, and the own checks and the base's views were not run on it.
 
 What this page does not show yet
 --------------------------------
 
-* The base's sign-off at the held route of commit f5eb790 and later (above).
+* A ``--record`` run, the own checks and the views of the base as built at commit f5eb790 (above).
 * The ECO revision with spares: its rounds with the checked held route, which do not settle in round 2 yet,
   its sign-off with ``--record`` and ``--release``, its own checks and ``make eco-rerouted``.
 * The metal-only trial on that revision and its sign-off (only its steps without layout ran: the patched bench

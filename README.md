@@ -6,7 +6,7 @@
 
 The picture is drawn from the base's final DEF with spare cells (runs/spares_stage.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1 adds spare cells to both revisions and replaces the ECO route (below); it is under way. Its base with spares is signed off: rebuilt from a clean checkout of commit d4df88a, it passes `signoff run --release` (SIGNOFF PASS, 30 checks, none open) and its own checks (runs/release_1.1.rst). Its ECO revision with spares is not: the ECO rounds' held route does not settle in round 2 (Open). The held route changed after that rebuild, and the base that this commit builds is not signed off yet (Open). The table gives release 1.0's signed-off figures and the base with spares beside them.
+Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1 adds spare cells to both revisions and replaces the ECO route (below); it is under way. Its base with spares is signed off: rebuilt from a clean checkout of commit d4df88a, it passes `signoff run --release` (SIGNOFF PASS, 30 checks, none open) and its own checks (runs/release_1.1.rst). Its ECO revision with spares is not: the ECO rounds' held route does not settle in round 2 (Open). The held route changed after that rebuild; the base that this commit builds passes `signoff run --release` as well (Open). The table gives release 1.0's signed-off figures and the base with spares beside them.
 
 ## Targets and results
 
@@ -89,10 +89,10 @@ Closed:
 Open:
 
 * Release 1.1 is not complete. The ECO revision with spares is not rebuilt: round 2 leaves 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried so far settles there. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
-* The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the base with spares that is signed off (column above, runs/release_1.1.rst) is the one built at commit d4df88a, and the base that this commit builds is not signed off yet. Its rebuild ran in this working copy with the build folder of that clean rebuild (runs/release_1.1.rst, Base rebuilt with the repairing held route).
+* The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.
 * `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS at commit d4df88a, against 92 in release 1.0, mostly because the spares stage adds 53 minutes and the detailed route took 45 minutes against 38 (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.
-* The base's sign-off setup slack at SS (+13.85 ps) is 1.7 ps below the spares stage's own figure (+15.59 ps) on the same path, and hold at SS 1.7 ps below the earlier run's; the cause was not traced.
+* The d4df88a base's sign-off setup slack at SS (+13.85 ps) is 1.7 ps below the spares stage's own figure (+15.59 ps) on the same path, and hold at SS 1.7 ps below the earlier run's; the cause was not traced. The base built at f5eb790 reads +15.53 ps and +7.94 ps in sign-off.
 * Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.
 * Sign-off adds the specification's macro power (3 and 1.5 mW) to the stand-in macros' own Liberty power (2.9 mW of clock-pin energy and 0.13 mW of leakage), so IR drop and power are analysed at two and three times the stated macro power. The figures above carry that count.

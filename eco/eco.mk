@@ -13,7 +13,7 @@ eco_chain := base $(addprefix round,$(eco_rounds))
 eco_last := round$(lastword $(eco_rounds))
 eco_inputs = eco/session.tcl eco/paths.tcl flow/eco_route.tcl flow/held_route.tcl flow/held_check.tcl flow/extract.tcl flow/settings.tcl flow/corners.tcl flow/rvt.tcl flow/extract.tcl constraints/func.sdc
 
-.PHONY: eco-revision eco-rounds eco-views views $(addprefix eco-round,$(eco_rounds))
+.PHONY: eco-revision eco-rounds eco-views views $(addprefix eco-round,$(eco_rounds)) eco-record-cases
 
 eco-revision: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 eco-rounds: $(foreach round,$(eco_rounds),$(ECO_DIR)/round$(round).check)
@@ -74,6 +74,34 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/$(eco_last).check
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.sh
 	FLOW_DIR=$(ECO_DIR) flow/gds.sh > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# the record on small cases: two rounds that it reads (the first misses setup and the record check), then a
+# missing report, a report cut short, a run that was not whole, a verdict that it does not know, a check that
+# could not run and a missing round log, which it must refuse
+record_case = tests/cases/eco_round_records
+eco-record-cases:
+	@mkdir -p $(addprefix build/eco_record_cases/,cut partial verdict broken)
+	python3 scripts/eco_round_records.py table 1 $(record_case)/round1.check $(record_case)/round1.log $(record_case)/round1 \
+	  2 $(record_case)/round2.check $(record_case)/round2_after.log $(record_case)/round2 > build/eco_record_cases/good.rst
+	grep -qx '     - 12 of at most 30' build/eco_record_cases/good.rst
+	grep -qx '     - -8.34' build/eco_record_cases/good.rst
+	grep -qx '     - 1.69% (17 of 1,001)' build/eco_record_cases/good.rst
+	grep -qx '     - FAIL' build/eco_record_cases/good.rst
+	grep -q '^       \* ``record fail, ' build/eco_record_cases/good.rst
+	python3 scripts/eco_round_records.py run $(record_case)/round1 > build/eco_record_cases/run.txt
+	grep -qx '$(record_case)/round1: SIGNOFF FAIL' build/eco_record_cases/run.txt
+	! python3 scripts/eco_round_records.py run build/eco_record_cases/no_such_run
+	head -c 400 $(record_case)/round2/report.json > build/eco_record_cases/cut/report.json
+	! python3 scripts/eco_round_records.py run build/eco_record_cases/cut
+	sed 's/"not_run": \[\]/"not_run": ["drc"]/; s/"verdict": "PASS"/"verdict": "FAIL"/' $(record_case)/round2/report.json \
+	  > build/eco_record_cases/partial/report.json
+	! python3 scripts/eco_round_records.py run build/eco_record_cases/partial
+	sed 's/"verdict": "PASS"/"verdict": "Pass"/' $(record_case)/round2/report.json > build/eco_record_cases/verdict/report.json
+	! python3 scripts/eco_round_records.py run build/eco_record_cases/verdict
+	sed '0,/"status": "pass"/s//"status": "error"/' $(record_case)/round2/report.json > build/eco_record_cases/broken/report.json
+	! python3 scripts/eco_round_records.py run build/eco_record_cases/broken
+	! python3 scripts/eco_round_records.py table 1 $(record_case)/round1.check $(record_case)/no_such.log $(record_case)/round1
+	@echo "eco-record-cases: PASS"
 
 # hand-off views of both revisions
 eco-views: $(call view_files,$(ECO_DIR))

@@ -51,10 +51,11 @@ signoff:
 
 signoff-run: signoff-base signoff-eco
 
-signoff-base: $(FLOW_DIR)/base_without_spares.odb
+signoff-base: $(FLOW_DIR)/base_without_spares.odb $(FLOW_DIR)/final.gds
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS)
 
-signoff-eco:
+# the last round's database and GDS are the revision's
+signoff-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 	signoff run $(ECO_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out build/signoff/eco -j $(JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: check-floorplan check-vt check-clock-tree scan-shift check-spares reset-check

@@ -11,9 +11,11 @@ OPENROAD ?= openroad
 eco_rounds := $(sort $(patsubst eco/round%.tcl,%,$(wildcard eco/round*.tcl)))
 eco_chain := base $(addprefix round,$(eco_rounds))
 eco_last := round$(lastword $(eco_rounds))
+eco_middle := $(filter-out $(lastword $(eco_rounds)),$(eco_rounds))
 eco_inputs = eco/session.tcl eco/paths.tcl flow/eco_route.tcl flow/held_route.tcl flow/held_check.tcl flow/extract.tcl flow/settings.tcl flow/corners.tcl flow/rvt.tcl flow/extract.tcl constraints/func.sdc
 
-.PHONY: eco-revision eco-rounds eco-views views $(addprefix eco-round,$(eco_rounds)) eco-record-cases
+.PHONY: eco-revision eco-rounds eco-views views $(addprefix eco-round,$(eco_rounds)) \
+  eco-round-signoffs $(addprefix eco-signoff-round,$(eco_middle)) eco-round-records eco-record-cases
 
 eco-revision: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 eco-rounds: $(foreach round,$(eco_rounds),$(ECO_DIR)/round$(round).check)
@@ -40,7 +42,7 @@ $(ECO_DIR)/round$(1).hash: $(ECO_DIR)/$(2).odb $(if $(filter-out base,$(2)),$(EC
 	$$(call eco_hash,eco/round$(1).tcl $(eco_inputs) $(call eco_route_inputs,$(1)) $(ECO_DIR)/$(2).odb $(3),$(ECO_PERIOD) $(ECO_THREADS) $(3))
 
 $(ECO_DIR)/round$(1).odb: $(ECO_DIR)/round$(1).hash
-	rm -f $$@ $(ECO_DIR)/round$(1)_grouted.odb
+	rm -f $$@ $(ECO_DIR)/round$(1)_grouted.odb $(ECO_DIR)/round$(1)_route.log $(ECO_DIR)/round$(1)_after.log
 	ECO_IN=$(ECO_DIR)/$(2).odb ECO_OUT=$$@ ECO_BASE_DB=$(ECO_DIR)/base.odb ECO_PERIOD=$(ECO_PERIOD) $(if $(3),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) FLOW_THREADS=$(ECO_THREADS) \
 	  /usr/bin/time -f "%e s %M kB" -o $(ECO_DIR)/round$(1).time $(OPENROAD) -no_splash -exit eco/round$(1).tcl \
 	  > $(ECO_DIR)/round$(1).log 2>&1 || { rm -f $$@; tail -20 $(ECO_DIR)/round$(1).log; exit 1; }
@@ -67,13 +69,43 @@ eco_route_inputs = $(if $(shell grep -l _grouted.odb eco/round$(1).tcl),eco/rero
 eco_spefs = $(if $(and $(ECO_SPEF_DIR),$(filter 1,$(1))),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 $(foreach round,$(eco_rounds),$(eval $(call eco_round,$(round),$(word $(round),$(eco_chain)),$(call eco_spefs,$(round)))))
 
-# the last round's database, once its check has passed, and its GDS
-$(ECO_DIR)/final.odb: $(ECO_DIR)/$(eco_last).check
-	ECO_IN=$(ECO_DIR)/$(eco_last).odb ECO_DIR=$(ECO_DIR) $(OPENROAD) -no_splash -exit eco/finish.tcl \
-	  > $(ECO_DIR)/finish.log 2>&1 || { rm -f $@; tail -20 $(ECO_DIR)/finish.log; exit 1; }
+# a round's database, once its check has passed, finished into folder $(1) with its GDS: the last round's into
+# the revision's own folder, every other round's into a folder of its own for its sign-off
+define eco_layout
+$(1)/final.odb: $(ECO_DIR)/$(2).check eco/finish.tcl
+	@mkdir -p $(1)
+	ECO_IN=$(ECO_DIR)/$(2).odb ECO_DIR=$(1) $(OPENROAD) -no_splash -exit eco/finish.tcl \
+	  > $(1)/finish.log 2>&1 || { rm -f $$@; tail -20 $(1)/finish.log; exit 1; }
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.sh
-	FLOW_DIR=$(ECO_DIR) flow/gds.sh > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+$(1)/final.gds: $(1)/final.odb flow/gds.sh
+	FLOW_DIR=$(1) flow/gds.sh > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+$(eval $(call eco_layout,$(ECO_DIR),$(eco_last)))
+$(foreach round,$(eco_middle),$(eval $(call eco_layout,$(ECO_DIR)/round$(round),round$(round))))
+
+# whole sign-off of every round but the last, whose run is the revision's own (signoff-eco)
+# A round before the last may still miss setup at 890 ps, so its FAIL verdict is left for the record and
+# make goes on. A run that stopped or left no sound report.json fails the target. --record stays off these
+# runs, because they carry the revision's name and would write over its row in runs/signoff.csv.
+eco-round-signoffs: $(addprefix eco-signoff-round,$(eco_middle))
+
+define eco_round_signoff
+eco-signoff-round$(1): $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.gds $(ECO_DIR)/base.odb
+	rm -f build/signoff/eco_round$(1)/report.json
+	signoff run $(ECO_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D layout=$(ECO_DIR)/round$(1) \
+	  --out build/signoff/eco_round$(1) -j $(JOBS) $(filter-out --record,$(SIGNOFF_FLAGS)) || [ $$$$? -eq 1 ]
+	python3 scripts/eco_round_records.py run build/signoff/eco_round$(1)
+endef
+$(foreach round,$(eco_middle),$(eval $(call eco_round_signoff,$(round))))
+
+# record of the rounds
+eco_round_log = $(ECO_DIR)/round$(1)$(if $(call eco_route_inputs,$(1)),_after).log
+eco_round_run = build/signoff/eco$(if $(filter-out $(lastword $(eco_rounds)),$(1)),_round$(1))
+eco-round-records:
+	python3 scripts/eco_round_records.py table $(foreach round,$(eco_rounds),\
+	  $(round) $(ECO_DIR)/round$(round).check $(call eco_round_log,$(round)) $(call eco_round_run,$(round))) \
+	  > runs/eco_round_records.rst.new || { rm -f runs/eco_round_records.rst.new; exit 1; }
+	mv runs/eco_round_records.rst.new runs/eco_round_records.rst
 
 # the record on small cases: two rounds that it reads (the first misses setup and the record check), then a
 # missing report, a report cut short, a run that was not whole, a verdict that it does not know, a check that

@@ -7,11 +7,13 @@ patience = 2
 [vars]
 flow = "build/flow"
 eco = "build/eco"
+# the finished database and GDS under judgement: the last round's, or an earlier round's own folder
+layout = "$eco"
 
 [files]
 synth = "$flow/synth.v"
-odb = "$eco/final.odb"
-gds = "$eco/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # timing-ECO rounds on a copy of the base's final database
 [frozen]

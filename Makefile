@@ -40,15 +40,19 @@ flow-checks: $(FLOW_DIR)/placed.odb
 # global.odb can't meet before the place stage, so they run on placed.odb
 ci: reference reset-check function flow-checks check-floorplan early
 
-# whole sign-off of both revisions from a clean checkout: the base's flow to GDS, the ECO rounds on its final
-# database, the views beside the two signoff runs, then the project's own checks, of which the clock-tree check
-# reads sign-off's parasitics; -k runs every check even after one fails
+# whole sign-off of both revisions from a clean checkout, each ECO round signed off on its own
+# One sign-off run peaks at about 15 GB and a round's route at about 12 GB on this 47 GB machine, so the middle
+# step runs two jobs at a time: the base's run beside the rounds, then each earlier round's run beside the next
+# round or another run, and the last round's run (the revision's) once its GDS is written. The light views and
+# the rounds' record follow even where a run failed, so that the record shows it. The own checks come last,
+# since the clock-tree checks read sign-off's parasitics; -k runs every check even after one fails.
 signoff:
 	$(MAKE) gds picture base-without-spares
-	$(MAKE) eco-revision
-	$(MAKE) -j 4 -k views signoff-run
+	$(MAKE) -j 2 -k signoff-base eco-revision eco-round-signoffs signoff-eco; runs=$$?; \
+	  $(MAKE) -j 4 -k views && $(MAKE) eco-round-records && [ $$runs -eq 0 ]
 	$(MAKE) -k own-checks eco-own-checks
 
+# the two revisions' runs alone, at once
 signoff-run: signoff-base signoff-eco
 
 signoff-base: $(FLOW_DIR)/base_without_spares.odb $(FLOW_DIR)/final.gds

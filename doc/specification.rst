@@ -606,7 +606,7 @@ The database is changed in rounds, each a script in eco/ that make runs on a cop
      - threshold swaps of registers and cells on the paths under 3 ps of setup slack at SS, tried one at a time and kept where they lower the shortfall against that margin, then hold repair with HB delay cells only at a 2 ps margin, with scan_en and scan_mode free
      - the nets of new cells and the nets whose pins changed; swapped cells and rewired registers keep their wires
 
-scripts/check_eco_round.tcl compares each round's database with its input and counts cells added, removed, resized, swapped, moved and rewired (a pin on another net), with the largest move, against the two bounds. Each round is then proven equivalent with the synthesis netlist and compared with the RTL by sign-off, and signed off again as a whole. The rounds and their figures are recorded in runs/.
+scripts/check_eco_round.tcl compares each round's database with its input and counts cells added, removed, resized, swapped, moved and rewired (a pin on another net), with the largest move, against the two bounds. Make then finishes each round's database to a GDS of its own, by the same steps as the revision's final database, and runs the whole sign-off of ``signoff/dapitan_frm_eco.toml`` on it. That run proves the round's netlist equivalent with the synthesis netlist of the frozen RTL, compares it with the RTL, checks the frozen items against the base's copy, and checks timing and layout again. The last round's run is the revision's sign-off. A round before the last may still miss setup at 890 ps, so its verdict is recorded together with the checks that did not pass, and make stops only where a run could not complete. A table of the rounds is generated from each round's check, log and sign-off report, with the instances touched, setup WNS and TNS at SS, hold WNS, SLVT share, the equivalence results and the verdict. The rounds and their figures are recorded in runs/.
 
 Spare cells
 -----------

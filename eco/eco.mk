@@ -85,15 +85,15 @@ $(foreach round,$(eco_middle),$(eval $(call eco_layout,$(ECO_DIR)/round$(round),
 
 # whole sign-off of every round but the last, whose run is the revision's own (signoff-eco)
 # A round before the last may still miss setup at 890 ps, so its FAIL verdict is left for the record and
-# make goes on. A run that stopped or left no sound report.json fails the target. --record stays off these
-# runs, because they carry the revision's name and would write over its row in runs/signoff.csv.
+# make goes on. A run that stopped or left no sound report.json fails the target. Each run carries the round in
+# its name, so --record writes a row of its own in runs/signoff.csv.
 eco-round-signoffs: $(addprefix eco-signoff-round,$(eco_middle))
 
 define eco_round_signoff
 eco-signoff-round$(1): $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.gds $(ECO_DIR)/base.odb
 	rm -f build/signoff/eco_round$(1)/report.json
-	signoff run $(ECO_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D layout=$(ECO_DIR)/round$(1) \
-	  --out build/signoff/eco_round$(1) -j $(JOBS) $(filter-out --record,$(SIGNOFF_FLAGS)) || [ $$$$? -eq 1 ]
+	signoff run $(ECO_CONFIG) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D layout=$(ECO_DIR)/round$(1) -D stage=-round$(1) \
+	  --out build/signoff/eco_round$(1) -j $(JOBS) $(SIGNOFF_FLAGS) || [ $$$$? -eq 1 ]
 	python3 scripts/eco_round_records.py run build/signoff/eco_round$(1)
 endef
 $(foreach round,$(eco_middle),$(eval $(call eco_round_signoff,$(round))))

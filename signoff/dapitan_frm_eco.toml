@@ -1,5 +1,5 @@
 include = ["signoff/dapitan_frm.limits.toml", "signoff/bump_sources.toml"]
-name = "dapitan_frm-eco"
+name = "dapitan_frm-eco$stage"
 design = "design.json"
 # about 100,000 cells and 24 macros can take the layout checks past their stock time-outs
 patience = 2
@@ -9,6 +9,8 @@ flow = "build/flow"
 eco = "build/eco"
 # the finished database and GDS under judgement: the last round's, or an earlier round's own folder
 layout = "$eco"
+# empty for the revision, "-roundN" for an earlier round, so that each run is recorded under its own name
+stage = ""
 
 [files]
 synth = "$flow/synth.v"

@@ -84,9 +84,28 @@ module regs_tb;
   int          min_wait = 1000;
 
   logic        core_clock_run = 1'b1;
+  logic        rst_n_at_edge = 1'b0;
+  logic        rst_at_edge = 1'b1;
 
   always #(CORE_HALF) core_clk = core_clock_run ? ~core_clk : core_clk;
   always #(FAB_HALF) fab_clk = ~fab_clk;
+
+  // fab_rst_n as the slave's edge sees it, for transfers presented in reset
+  always @(posedge fab_clk) begin
+    rst_n_at_edge = fab_rst_n;
+    rst_at_edge = fab_rst;
+  end
+
+  // both cycles of every ERROR response, in reset too
+  logic error_first = 1'b0;
+  always @(posedge fab_clk) begin
+    if (error_first) begin
+      check(ahb_hresp && ahb_hreadyout, "ERROR response without its second cycle");
+    end else if (ahb_hresp === 1'b1 && ahb_hreadyout) begin
+      check(1'b0, "hresp high outside an ERROR response");
+    end
+    error_first = (ahb_hresp === 1'b1) && (ahb_hreadyout === 1'b0);
+  end
 
   // single slave on the bus, another slave may stretch its own data phase
   assign ahb_hready = ahb_hreadyout & other_slave_ready;
@@ -229,6 +248,8 @@ module regs_tb;
     int          response;
     logic [31:0] rdata;
     int          waits;
+    bit          in_reset;
+    bit          in_release;
   } result_t;
 
   transfer_t transfers[$];
@@ -283,7 +304,7 @@ module regs_tb;
     logic [31:0] rdata_before = '0;
     results.delete();
     foreach (transfers[i]) begin
-      results.push_back('{RESPONSE_OKAY, 32'h0, 0});
+      results.push_back('{RESPONSE_OKAY, 32'h0, 0, 1'b0, 1'b0});
     end
     @(posedge fab_clk);
     #(DRIVE_DELAY);
@@ -308,6 +329,8 @@ module regs_tb;
         address_index = -1;
         waits = 0;
         if (data_index >= 0) begin
+          results[data_index].in_reset = !rst_n_at_edge;
+          results[data_index].in_release = rst_n_at_edge && rst_at_edge;
           ahb_hwdata = transfers[data_index].wdata;
         end else begin
           ahb_hwdata = $urandom();
@@ -605,7 +628,7 @@ module regs_tb;
     read_check(12'h100, 32'h0);
 
     // core reset at every point of a crossing
-    for (int offset = 0; offset < 160; offset++) begin
+    for (int offset = 0; offset < 320; offset++) begin
       logic [31:0] value;
       value = $urandom();
       fork
@@ -793,6 +816,167 @@ module regs_tb;
     end
   endtask
 
+  // A write is accepted, and fab_rst_n falls in its data phase while the
+  // master, now in reset, drives another value. The register must keep its
+  // old value or take the written one.
+  task automatic cut_transfer(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] bus_value,
+                           input real fall_ns, input logic write = 1'b1);
+    @(posedge fab_clk);
+    #(DRIVE_DELAY);
+    check(ahb_hreadyout && !fab_rst, "slave not idle before a cut transfer");
+    drive_address(make(addr, write, 32'h0));
+    @(posedge fab_clk);
+    #(DRIVE_DELAY);
+    drive_idle();
+    ahb_hwdata = value;
+    #(fall_ns - DRIVE_DELAY);
+    fab_rst_n = 1'b0;
+    ahb_hwdata = bus_value;
+    repeat (40) @(posedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b1;
+    ahb_hwdata = $urandom();
+    repeat (3) @(posedge fab_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic test_cut_writes();
+    localparam logic [31:0] BUS_VALUE [3] = '{32'h0000_5A5A, 32'h0, 32'hFFFF_FFFF};
+    logic [11:0] addr;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] bus_value;
+    logic [31:0] rdata;
+    int          response;
+    int          landed = 0;
+    int          kept = 0;
+    int          wrong = 0;
+    int          trial = 0;
+    int          restarts_before;
+
+    // every configuration register and IRQ_ENABLE, with the fall in each
+    // cycle of the data phase
+    for (int target = 0; target < 11; target++) begin
+      for (int cycle = 0; cycle < 7; cycle++) begin
+        for (int step = 0; step < (cycle == 0 ? 8 : 3); step++) begin
+          logic [31:0] old_value;
+          if (target < 10) begin
+            addr = CONFIG_ADDR[target];
+            mask = CONFIG_MASK[target];
+          end else begin
+            addr = 12'h00C;
+            mask = 32'h1FF;
+          end
+          ahb_read(addr, old_value, response);
+          bus_value = BUS_VALUE[trial % 3];
+          do value = $urandom() & mask; while (value == old_value || value == (bus_value & mask));
+          cut_transfer(addr, value, bus_value, 4.0 * cycle + 0.7 + (cycle == 0 ? 0.4 * step : 1.2 * step));
+          ahb_read(addr, rdata, response);
+          check(response == RESPONSE_OKAY, $sformatf("read after a cut write to %03h", addr));
+          if (rdata == value) begin
+            landed++;
+          end else if (rdata == old_value) begin
+            kept++;
+          end else begin
+            wrong++;
+            check(1'b0, $sformatf("write of %08h to %03h cut by fabric reset %0d cycles into its data phase reads %08h",
+                                  value, addr, cycle, rdata));
+          end
+          trial++;
+        end
+      end
+      if (target < 10) begin
+        write_check(addr, CONFIG_RESET[target]);
+        config_value[target] = CONFIG_RESET[target];
+      end else begin
+        write_check(addr, 32'h0);
+      end
+    end
+    $display("writes cut by fabric reset: %0d landed, %0d kept the old value, %0d wrong", landed, kept, wrong);
+    check(landed > 0 && kept > 0, "cut writes did not show both outcomes");
+
+    // CONTROL written with 0 and IRQ_STATUS with 0 while the bus shows ones
+    restarts_before = restarts;
+    for (int step = 0; step < 16; step++) begin
+      cut_transfer(12'h004, 32'h0, 32'hFFFF_FFFF, 0.7 + 0.2 * step);
+    end
+    check(restarts == restarts_before, "a cut CONTROL write of 0 restarted the link");
+    write_check(12'h008, 32'h1FF);
+    host_replay_limit = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    host_replay_limit = 1'b0;
+    for (int step = 0; step < 16; step++) begin
+      cut_transfer(12'h008, 32'h0, 32'hFFFF_FFFF, 0.7 + 0.2 * step);
+    end
+    read_check(12'h008, 32'h001);
+    write_check(12'h008, 32'h001);
+
+    // ERROR responses at every point of a fabric reset, for the monitor
+    for (int step = 0; step < 32; step++) begin
+      cut_transfer(12'h018, 32'h0, 32'h0, 0.7 + 1.3 * step, 1'b0);
+    end
+    read_check(12'h000, ID_VALUE);
+  endtask
+
+  // Transfers presented while fab_rst_n is low end with ERROR and change
+  // nothing. Those accepted once it has risen are served.
+  task automatic test_transfers_in_fabric_reset();
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          refused = 0;
+    int          served = 0;
+    int          held = 0;
+
+    for (int trial = 0; trial < 30; trial++) begin
+      old_value = $urandom() & 32'hFFFF;
+      do value = $urandom() & 32'hFFFF; while (value == old_value);
+      write_check(12'h024, old_value);
+      read_check(12'h024, old_value);
+      @(posedge fab_clk);
+      #0.3;
+      fab_rst_n = 1'b0;
+      repeat (2) @(posedge fab_clk);
+      fork
+        begin
+          transfers.push_back(make(12'h024, 1'b1, value));
+          transfers.push_back(make(12'h000, 1'b0, 32'h0));
+          transfers.push_back(make(12'h024, 1'b0, 32'h0));
+          transfers.push_back(make(12'h02C, 1'b0, 32'h0));
+          run_program();
+        end
+        begin
+          repeat (trial < 24 ? 2 + trial : 40) @(posedge fab_clk);
+          #(0.3 + 0.5 * (trial % 7));
+          fab_rst_n = 1'b1;
+        end
+      join
+      expected = (results[0].response == RESPONSE_OKAY) ? value : old_value;
+      for (int i = 0; i < 4; i++) begin
+        if (results[i].in_reset) begin
+          refused++;
+          check(results[i].response == RESPONSE_ERROR,
+                $sformatf("transfer %0d presented in fabric reset ended OKAY (trial %0d)", i, trial));
+        end else begin
+          served++;
+          if (results[i].in_release) held++;
+          check(results[i].response == RESPONSE_OKAY,
+                $sformatf("transfer %0d accepted after fab_rst_n rose ended with ERROR (trial %0d)", i, trial));
+        end
+      end
+      if (!results[1].in_reset) check(results[1].rdata == ID_VALUE, "ID read after fab_rst_n rose");
+      if (!results[2].in_reset) check(results[2].rdata == expected, "HOLD_LIMIT read after fab_rst_n rose");
+      if (!results[3].in_reset) check(results[3].rdata == config_value[3], "NAK_WINDOW read after fab_rst_n rose");
+      repeat (3) @(posedge fab_clk);
+      read_check(12'h024, expected);
+    end
+    $display("transfers around a fabric reset: %0d presented in reset, %0d after it, %0d of them at the first edge",
+             refused, served, held);
+    check(refused > 0 && held > 0, "the release never fell among the transfers");
+    write_check(12'h024, config_value[1]);
+  endtask
+
   initial begin
     repeat (3) @(posedge fab_clk);
     #(DRIVE_DELAY);
@@ -807,6 +991,8 @@ module regs_tb;
     test_pipeline();
     test_core_reset();
     test_fabric_reset();
+    test_transfers_in_fabric_reset();
+    test_cut_writes();
     read_check(12'h000, ID_VALUE);
 
     $display("wait states of an OKAY transfer: %0d to %0d fabric cycles", min_wait, max_wait);
@@ -820,7 +1006,7 @@ module regs_tb;
   end
 
   initial begin
-    #400000;
+    #2000000;
     $display("BENCH FAIL watchdog");
     $finish;
   end

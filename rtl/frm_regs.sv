@@ -26,17 +26,18 @@ module frm_regs (
     CAPTURE,
     WAIT,
     REQUEST,
-    ERROR
+    ERROR,
+    HOLD,
+    SETTLE
   } state_t;
 
   state_t state;
   logic   size_error;
   logic   accept;
-  logic   data_phase;
   logic   captured;
+  logic   held;
 
   assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready & ahb_hreadyout;
-  assign data_phase = (state == CAPTURE) | (state == WAIT);
 
   // address phase
   always_ff @(posedge clk) begin
@@ -47,9 +48,9 @@ module frm_regs (
     end
   end
 
-  // data phase, held from the request onwards
+  // data phase, sampled once at its first edge and held from there
   always_ff @(posedge clk) begin
-    if (data_phase) begin
+    if (state == CAPTURE) begin
       fab_wdata <= ahb_hwdata;
     end
   end
@@ -61,28 +62,47 @@ module frm_regs (
   end
 
   // transfer control
-  // A transfer accepted while the synchronised reset is still high survives
-  // one more reset edge, which covers the first edge after fab_rst_n rises.
-  // A longer hold would let a power-up state replay a phantom access.
-  // The survival is kept in its own flop rather than read from the state, so
-  // that reset clears an unknown state.
+  // The request rises at the fourth edge after the address phase at the
+  // earliest. fab_rst_n reaches the state machine two or three edges after
+  // it falls, so a reset that came before the write data was sampled ends
+  // the transfer before the request, and a value that the master drives in
+  // its reset never reaches the core.
+  // A transfer accepted in reset is held for two edges, when the
+  // synchronised reset shows fab_rst_n as it was at the accepting edge. It
+  // then ends with ERROR if that was low and is served otherwise. The two
+  // flags live outside the state so that reset never reads an unknown state.
   always_ff @(posedge clk) begin
     captured <= accept & rst;
+    held <= captured;
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      state <= rst ? CAPTURE : WAIT;
+      state <= CAPTURE;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
-    end else if (rst && !captured) begin
-      state <= IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+    end else if (captured) begin
+      state <= HOLD;
+    end else if (rst) begin
       fab_req <= 1'b0;
+      if (held) begin
+        state <= ERROR;
+        ahb_hresp <= 1'b1;
+      end else begin
+        // an ERROR response under way still gets its second cycle
+        state <= IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= ahb_hresp & ~ahb_hreadyout;
+      end
     end else begin
       case (state)
         CAPTURE: begin
+          state <= HOLD;
+        end
+        HOLD: begin
+          state <= SETTLE;
+        end
+        SETTLE: begin
           state <= WAIT;
         end
         WAIT: begin

@@ -159,6 +159,8 @@ module frm_partner
   longint prev_new_out = -1000;
   longint restart_last_high = -100;
   longint sof_shown = 0;
+  bit sof_late = 0;
+  bit sof_new_session = 0;
   longint mon_first = 0;
   longint last_first = 0;
   longint last_out [1024];
@@ -676,6 +678,12 @@ module frm_partner
     if (link_restart && !restart_q) restart_rose = cyc;
     if (link_restart) restart_last_high = cyc;
     restart_q = link_restart;
+
+    // a sof shown before a restart cannot be withdrawn, so a flit is judged by the cycle its sof was first shown
+    if (tx_valid && tx_sof && sof_shown == cyc) begin
+      sof_late = link_restart && cyc - restart_rose >= 3;
+      sof_new_session = !(link_restart || restart_rose >= cyc - 1) && restart_last_high >= prev_sof_cyc;
+    end
     if (core_in_reset) begin
       mon_beats = 0;
       mid_flit = 0;
@@ -683,10 +691,10 @@ module frm_partner
     if (tx_acc) begin
       if (tx_sof) begin
         if (mon_beats != 0) fail($sformatf("%s_tx: sof after %0d beats of a flit", NAME, mon_beats));
-        if (link_restart && cyc - restart_rose >= 3)
-          fail($sformatf("%s_tx: flit started %0d cycles into a link restart", NAME, cyc - restart_rose));
+        if (sof_late)
+          fail($sformatf("%s_tx: flit started %0d cycles into a link restart", NAME, sof_shown - restart_rose));
         // a one-cycle restart can fall on the sof of the last flit of the session
-        if (!(link_restart || restart_rose >= cyc - 1) && restart_last_high >= prev_sof_cyc) begin
+        if (sof_new_session) begin
           mon_session++;
           have_last = 0;
           have_max = 0;
@@ -695,7 +703,7 @@ module frm_partner
         end
         for (int i = 7; i > 0; i--) sof_hist[i] = sof_hist[i-1];
         sof_hist[0] = cyc;
-        prev_sof_cyc = cyc;
+        prev_sof_cyc = sof_shown;
         mon_t0 = cyc;
         mon_first = sof_shown;
         mon_beats = 0;

@@ -593,6 +593,7 @@ module dapitan_frm_tb;
   endtask
 
   `include "frm_tb_runs.svh"
+  `include "frm_tb_stall_runs.svh"
 
   // one process per run keeps the generated code in separate functions
   bit go = 0;

@@ -498,6 +498,7 @@
     if (c[C_FULL_DROPS] != full0) fail("holdback: holding buffer overflowed with a 12-flit far-end window");
     partner_timeout[HOST] = 600;
     partner_window[HOST] = 64;
+    run_slot_streams();
   endtask
 
   // full in-flight table and replay timer

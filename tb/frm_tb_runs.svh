@@ -815,6 +815,7 @@
     wait_core(800);
     drain();
     if (delivered[H2C] == 0 || delivered[C2H] == 0) fail("restart: no traffic after the restarts");
+    run_restart_stalls();
   endtask
 
   `include "frm_case_player.svh"

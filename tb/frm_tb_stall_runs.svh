@@ -157,7 +157,6 @@
   int stall_new_flits = 0;
   bit stall_watch = 0;
   bit stall_watch_next = 0;
-  bit stall_checked = 0;
   bit stall_payload = 0;
   bit stall_restart_q = 0;
   flit_t port_flit [2];
@@ -173,7 +172,6 @@
     string where = $sformatf("stall after beat %0d, restart %0d cycles after tx_ready fell, tx_ready low %0d cycles",
                              stall_taken, stall_rise - stall_fall - 2, stall_len);
     int dir = p == CABLE ? H2C : C2H;
-    stall_checked = 1;
     stall_payload = f_payload(f);
     if (f_crc(f) != crc64(f))
       fail($sformatf("restart: %s: the flit under way at the restart ends with a bad CRC (%s)", name, where));
@@ -243,6 +241,7 @@
         port_beat_at[p] = cyc;
         port_beat_index[p] = port_beats[p];
         port_beats[p]++;
+        // a payload flit carries its id in bytes 0 to 3, so beat 0 tells it from a NOP
         if (p == stall_port && stall_trigger < 0 && stall_down >= 0 && port_beats[p] - 1 == (stall_beat + 7) % 8 &&
             (stall_beat == 0 || stall_beat == 7 || port_flit[p][31:0] != 0)) begin
           stall_trigger = cyc;
@@ -292,7 +291,7 @@
     return reached;
   endfunction
 
-  task automatic stall_wait_traffic(int port);
+  task automatic stall_wait_traffic();
     int t = 0;
     while (!(dll_up[HOST] && dll_up[CABLE] && !host_link_restart && !cable_link_restart) && t < 4000) begin
       @(posedge core_clk);
@@ -306,7 +305,7 @@
     int t = 0;
     longint driven;
     stall_rec_t r;
-    stall_wait_traffic(port);
+    stall_wait_traffic();
     if (down < 0) wait_core(rnd(8));
     @(posedge core_clk);
     #0.1;
@@ -316,7 +315,6 @@
     stall_taken = -1;
     stall_watch = 0;
     stall_watch_next = 0;
-    stall_checked = 0;
     stall_payload = 0;
     stall_new_flits = 0;
     stall_at = -1;

@@ -248,7 +248,9 @@ module dapitan_frm_tb;
   endtask
 
   // transfers back to back, with release_fab raising fab_rst_n after the first address phase
-  task automatic ahb_run(input ahb_req_t reqs[$], output ahb_rsp_t rsps[$], input bit release_fab = 0);
+  // through_reset keeps the master going while fab_rst_n is low, as a master outside that reset does
+  task automatic ahb_run(input ahb_req_t reqs[$], output ahb_rsp_t rsps[$], input bit release_fab = 0,
+                         input bit through_reset = 0);
     int next = 1;
     int addr_idx = 0;
     int data_idx = -1;
@@ -277,7 +279,7 @@ module dapitan_frm_tb;
       // drive after the edge, so that the slave samples only the address phase of its own cycle
       #0.1;
       if (ahb_trace) note($sformatf("engine: ready %0d resp %0d rdata %08h addr_idx %0d data_idx %0d", ready, resp, rdata, addr_idx, data_idx));
-      if (!fab_rst_n) begin
+      if (!fab_rst_n && !through_reset) begin
         drive_addr(idle_req());
         return;
       end
@@ -366,18 +368,19 @@ module dapitan_frm_tb;
   // ahb protocol watch
   bit prev_err_first = 0;
   bit ahb_trace = 0;
+  bit fab_master_outside = 0;
   always @(posedge fab_clk) begin
     if (ahb_trace)
       note($sformatf("ahb sel %0d trans %0d write %0d addr %03h size %0d wdata %08h ready %0d readyout %0d resp %0d rdata %08h",
                      ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hready,
                      ahb_hreadyout, ahb_hresp, ahb_hrdata));
-    if (fab_rst_n) begin
+    if (fab_rst_n || fab_master_outside) begin
       if (prev_err_first && !(ahb_hreadyout && ahb_hresp))
         fail("AHB ERROR response not followed by hreadyout and hresp high");
       if (ahb_hresp && ahb_hreadyout && !prev_err_first)
         fail("AHB hresp high with hreadyout high outside an ERROR response");
     end
-    prev_err_first = fab_rst_n && ahb_hresp && !ahb_hreadyout;
+    prev_err_first = (fab_rst_n || fab_master_outside) && ahb_hresp && !ahb_hreadyout;
   end
 
   // reset behaviour at the ports
@@ -407,7 +410,7 @@ module dapitan_frm_tb;
   int fab_low_edges = 0;
   always @(posedge fab_clk) begin
     fab_low_edges = fab_rst_n ? 0 : fab_low_edges + 1;
-    if (fab_low_edges >= 4 && (!ahb_hreadyout || ahb_hresp))
+    if (fab_low_edges >= 4 && !fab_master_outside && (!ahb_hreadyout || ahb_hresp))
       fail($sformatf("fabric reset: hreadyout %0d hresp %0d, expected idle", ahb_hreadyout, ahb_hresp));
   end
 
@@ -592,6 +595,7 @@ module dapitan_frm_tb;
     if (lat_count == 0) fail("no payload flit qualified for the gap-free latency figure");
   endtask
 
+  `include "frm_tb_reset_runs.svh"
   `include "frm_tb_runs.svh"
 
   // one process per run keeps the generated code in separate functions

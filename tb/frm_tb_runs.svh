@@ -132,6 +132,7 @@
         fail($sformatf("resets: first read after fabric reset gives %0d, expected 300", rs[0].rdata));
     end
     reg_check(cfg_addr(HOST, A_HOLD_LIMIT), 300, "resets: configuration kept through fabric reset");
+    fab_reset_master_outside();
     wait_core(1500);
     if (sessions[HOST] != s_host) fail("resets: fabric reset restarted the link");
     drain();
@@ -366,6 +367,7 @@
     $display("FIGURE ahb_wait_cycles_max %0d", ahb_wait_max);
     note($sformatf("ahb: %0d transfers, %0d to %0d wait states", ahb_transfers, ahb_wait_min, ahb_wait_max));
     if (ahb_wait_max > 16) fail($sformatf("ahb: %0d wait states in one transfer", ahb_wait_max));
+    ahb_cut_writes();
   endtask
 
   // sequence numbers past 1023, duplicates, flits ahead and explicit numbers
@@ -731,6 +733,17 @@
       fail($sformatf("naks: counters replays %0d, NAK-started %0d, expected 5 and 5", c[C_REPLAYS], c[C_NAKS_REPLAYED]));
     drain();
     check_counters("naks", 1);
+
+    // repeated NAKs on both hops, then a NAK in the boundary cycle of a replayed flit
+    // the partner pauses while the beats queued for the longer wire drain, or they would keep its delay
+    wire_delay[CABLE] = 20;
+    insert_gap[CABLE] = 100;
+    wait_core(150);
+    naks_repeated(CABLE, 8);
+    naks_repeated(HOST, 4);
+    drain();
+    check_counters("naks: repeated NAKs", 1);
+    naks_boundary();
   endtask
 
   // replay limit, core reset and link down, each followed by a new session

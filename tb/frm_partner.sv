@@ -463,6 +463,14 @@ module frm_partner
     return 0;
   endfunction
 
+  function automatic bit nak_arrived_behind(int num, longint from, longint upto);
+    foreach (ack_events[i])
+      if (ack_events[i].cmd == CMD_NAK && behind(ack_events[i].num, num) && ack_events[i].at >= from &&
+          ack_events[i].at <= upto)
+        return 1;
+    return 0;
+  endfunction
+
   // a nak of the previous flit restarts the replay after it when its last beat arrives no earlier than five
   // cycles before that flit's sof, which is after the flit's commit. An ack of the previous flit whose last
   // beat falls in the skip window reaches the hop after the commit and before the hop records the flit as
@@ -471,6 +479,9 @@ module frm_partner
     int d = seq_diff(s, last_seq);
     if (d == 0 || d > 511) return 1;
     if (ack_arrived(CMD_NAK, seq_add(s, 1023), last_first - 5, t_first - 5)) return 1;
+    // a nak of an earlier flit restarted the replay, and an ack of the previous flit then skipped it to this one
+    if (d == 1 && nak_arrived_behind(last_seq, last_first - 5, t_first - 5) &&
+        ack_arrived(CMD_ACK, last_seq, last_first - 5, t_first - 5)) return 1;
     if (d == 1 && !ack_arrived(CMD_ACK, last_seq, last_first - skip_window_hi, last_first - skip_window_lo)) begin
       string msg = $sformatf("%s_tx: replayed flit %0d follows %0d with an explicit number, and neither a NAK of %0d restarted the replay nor an ack of %0d fell in its skip window",
                              NAME, s, last_seq, last_seq, last_seq);

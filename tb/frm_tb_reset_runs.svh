@@ -227,8 +227,9 @@
         string what;
 
         // far end stops acking, then NAKs the frozen number in every flit
+        // the gap reaches the port one wire delay after the partner sends it
         insert_gap[h] = shift == 0 ? 0 : 8 / phases;
-        wait_core(24);
+        wait_core(24 + wire_delay[h]);
         ack_freeze[h] = 1;
         for (t = 0; hop_in_flight(h) < depth && t < 1000; t++) wait_core(1);
         t0 = cyc;

@@ -122,6 +122,8 @@ module frm_hop #(
   logic        replay_start;
   logic [9:0]  replay_from;
   logic        sent_match;
+  logic        head_sent;
+  logic        restart_plain;
   logic        sent_last;
   logic [9:0]  replay_gap;
   logic        pointer_acked;
@@ -145,7 +147,7 @@ module frm_hop #(
   logic [15:0]           head_stamp;
 
   // replay timer pipeline
-  logic        table_change;
+  logic        head_change;
   logic [15:0] head_stamp_q;
   logic [15:0] elapsed;
   logic        timeout_reached;
@@ -292,9 +294,11 @@ module frm_hop #(
   assign replay_start = replay_trigger & ~limit_hit;
   assign replay_from = nak_accept ? apply_next : head_seq;
 
-  // a replayed flit that the tx took before an ack moved the pointer no longer matches it
+  // a replayed flit that the tx took before an ack moved the pointer no longer matches it. A plain flit
+  // started in the cycle of a replay start is left out of the new replay, so it goes again with its number.
   assign write_new = tx_sent_new & session_up & ~flush;
-  assign sent_match = tx_sent_replay & replaying & (tx_sent_seq == replay_seq);
+  assign sent_match = tx_sent_replay & replaying & ~restart_plain & (tx_sent_seq == replay_seq);
+  assign head_sent = tx_sent_replay & (tx_sent_seq == head_seq);
   assign sent_last = tx_sent_seq == last_sent;
   assign replay_gap = apply_seq - replay_seq;
   assign pointer_acked = ~replay_gap[9] & (~sent_match | replay_gap != 10'd0);
@@ -317,6 +321,7 @@ module frm_hop #(
       replaying <= 1'b0;
       replay_seq <= 10'd1;
       head_resent <= 1'b0;
+      restart_plain <= 1'b0;
       halted <= 1'b0;
       nak_last <= 10'd0;
       nak_last_valid <= 1'b0;
@@ -349,9 +354,10 @@ module frm_hop #(
       end else if (write_new & ~replaying) begin
         explicit_due <= 1'b0;
       end
+      restart_plain <= replay_start & replaying & ~explicit_due;
       if (replay_start) begin
         head_resent <= 1'b0;
-      end else if (tx_sent_replay & (tx_sent_seq == head_seq)) begin
+      end else if (head_sent & ~restart_plain) begin
         head_resent <= 1'b1;
       end
 
@@ -455,9 +461,9 @@ module frm_hop #(
     end
   end
 
-  // every table or head change restarts the four-stage pipeline, so a stale stamp never fires the timer,
-  // and a replayed flit holds it from its report until its late restamp
-  assign table_change = clear | progress | write_new | tx_sent_replay | restamp_valid;
+  // only a change of the head entry restarts the four-stage pipeline, so other writes never hold off a
+  // repeated nak. The head's report restarts it one cycle ahead of its late restamp, which it still reads.
+  assign head_change = clear | progress | head_sent | (write_new & (in_flight == 7'd0));
 
   always_ff @(posedge clk) begin
     head_stamp_q <= head_stamp;
@@ -467,7 +473,7 @@ module frm_hop #(
   end
 
   always_ff @(posedge clk) begin
-    if (table_change) begin
+    if (head_change) begin
       fresh <= 4'b0000;
     end else begin
       fresh <= {fresh[2:0], 1'b1};

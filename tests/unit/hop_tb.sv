@@ -669,6 +669,139 @@ module hop_tb;
     check_value(int'(tx_ack_cmd), int'(CMD_NAK), "ahead across wrap sets nak");
   endtask
 
+  // a nak, an ack skip or a timer start in the cycle where the tx starts a flit, whose report follows
+  task automatic boundary_report(input bit replayed, input logic [9:0] seq);
+    @(negedge clk);
+    tx_sent_replay = replayed;
+    tx_sent_new = ~replayed;
+    tx_sent_seq = seq;
+    @(negedge clk);
+    tx_sent_replay = 1'b0;
+    tx_sent_new = 1'b0;
+    idle(6);
+  endtask
+
+  task automatic rx_nop_at_boundary(input logic [1:0] cmd, input logic [9:0] seq, input bit replayed,
+                                    input logic [9:0] sent);
+    rx_flit_valid = 1'b1;
+    rx_flit_good = 1'b1;
+    rx_flit_payload = 1'b0;
+    rx_flit_cmd = cmd;
+    rx_flit_seq = seq;
+    rx_flit_slot_ok = 1'b1;
+    @(negedge clk);
+    rx_flit_valid = 1'b0;
+    boundary_report(replayed, sent);
+  endtask
+
+  task automatic test_boundary();
+    int started;
+    int sent_cycle;
+    for (int i = 0; i < 8; i++) begin
+      send_new();
+    end
+    rx_nop(CMD_NAK, 10'd1);
+    send_replay();
+    send_replay();
+    check_value(int'(tx_replay_seq), 4, "boundary replay at flit 4");
+    check(!tx_replay_first, "flit 4 goes plain");
+
+    // nak of 3 while flit 4 starts plain
+    started = events[6];
+    rx_nop_at_boundary(CMD_NAK, 10'd3, 1'b1, 10'd4);
+    check_value(events[6] - started, 1, "boundary nak starts a replay");
+    check_value(int'(tx_replay_seq), 4, "plain flit 4 sent again after a boundary nak");
+    check(tx_replay_first, "flit 4 sent again with its number");
+    send_replay();
+    check_value(int'(tx_replay_seq), 5, "replay goes on after flit 4");
+    check(!tx_replay_first, "flit 5 follows implicit");
+
+    // ack of 5 while flit 5 starts plain
+    rx_nop_at_boundary(CMD_ACK, 10'd5, 1'b1, 10'd5);
+    check_value(int'(tx_replay_seq), 6, "boundary ack skips flit 5");
+    check(tx_replay_first, "flit 6 explicit after a boundary skip");
+    send_replay();
+    send_replay();
+    send_replay();
+    check(!tx_replay_req, "replay after boundary skip done");
+    rx_nop(CMD_ACK, 10'd8);
+    check_value(int'(in_flight), 0, "all acked after boundary cases");
+
+    // timer start while a new flit starts plain
+    cfg_replay_timeout = 16'd100;
+    send_new();
+    sent_cycle = cycle;
+    while (!tx_replay_req && cycle < sent_cycle + 300) begin
+      @(negedge clk);
+    end
+    check(tx_replay_req, "timer replay for the boundary case");
+    boundary_report(1'b0, 10'd10);
+    check_value(int'(tx_replay_seq), 9, "timer replay from the oldest");
+    check(tx_replay_first, "timer replay explicit after a boundary new flit");
+    send_replay();
+    check(tx_replay_req, "replay covers the new flit of the boundary cycle");
+    check_value(int'(tx_replay_seq), 10, "timer replay reaches flit 10");
+    send_replay();
+    check(!tx_replay_req, "timer replay done");
+    cfg_replay_timeout = 16'd60000;
+    rx_nop(CMD_ACK, 10'd10);
+    check_value(int'(in_flight), 0, "all acked after boundary timer");
+  endtask
+
+  // repeated nak at every phase of the 8-cycle slots, while a long replay goes on and while new flits follow a
+  // short one; the head's report sets the time from which NAK_WINDOW counts
+  task automatic test_nak_phase();
+    int started;
+    int resent_cycle;
+    int taken;
+    cfg_nak_window = 16'd40;
+    for (int long_replay = 0; long_replay < 2; long_replay++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        new_session();
+        for (int i = 0; i < (long_replay != 0 ? 24 : 3); i++) begin
+          send_new();
+        end
+        rx_nop(CMD_NAK, 10'd1);
+        started = events[6];
+        resent_cycle = cycle;
+        taken = -1;
+        fork
+          begin
+            while (events[6] == started) begin
+              if (tx_replay_req) begin
+                send_replay();
+              end else if (tx_new_ok) begin
+                send_new();
+              end else begin
+                idle(1);
+              end
+            end
+          end
+          begin
+            idle(phase);
+            while (events[6] == started && cycle < resent_cycle + 400) begin
+              rx_nop(CMD_NAK, 10'd1);
+            end
+          end
+          begin
+            while (events[6] == started && cycle < resent_cycle + 400) begin
+              idle(1);
+            end
+            if (events[6] == started + 1) begin
+              taken = cycle - resent_cycle;
+            end
+          end
+        join
+        $display("repeated nak at phase %0d %s: taken %0d cycles after the head was sent again", phase,
+                 long_replay != 0 ? "in a long replay" : "with new flits", taken);
+        check(taken >= 40 && taken <= 40 + 16,
+              $sformatf("repeated nak at phase %0d %s taken after %0d cycles, NAK_WINDOW 40", phase,
+                        long_replay != 0 ? "in a long replay" : "with new flits", taken));
+      end
+    end
+    cfg_nak_window = 16'd128;
+  endtask
+
   initial begin
     idle(4);
     rst = 1'b0;
@@ -687,6 +820,9 @@ module hop_tb;
     test_full();
     new_session();
     test_wrap();
+    new_session();
+    test_boundary();
+    test_nak_phase();
     new_session();
     test_session_start();
     if (errors == 0 && checks > 100) begin

@@ -39,14 +39,17 @@ module frm_rx_buffer (
   logic [31:0] alloc_onehot;
   logic [31:0] release_onehot;
   logic [31:0] drop_onehot;
+  logic [31:0] keep_onehot;
+  logic [4:0]  pending_slot [4];
+  logic [2:0]  settled;
+  logic [2:0]  tail;
+  logic [4:0]  resolve_slot;
   logic [4:0]  queue_slot [32];
-  logic [31:0] queue_committed;
   logic [5:0]  head;
-  logic [5:0]  settled;
-  logic [5:0]  tail;
-  logic        head_settled;
-  logic        head_drop;
+  logic [5:0]  queue_tail;
   logic        head_take;
+  logic        taken;
+  logic [4:0]  taken_slot;
   logic        ram_write;
   logic        ram_enable;
   logic [6:0]  ram_address;
@@ -65,51 +68,81 @@ module frm_rx_buffer (
 
   assign alloc_onehot = (alloc & alloc_ok) ? (32'd1 << alloc_slot) : '0;
   assign release_onehot = release_valid ? (32'd1 << release_slot) : '0;
-  assign drop_onehot = head_drop ? (32'd1 << head_slot) : '0;
+  assign drop_onehot = (resolve & ~resolve_commit) ? (32'd1 << resolve_slot) : '0;
+
+  // a restart keeps the slot that the transmitter still reads, which its release then frees
+  assign keep_onehot = head_take ? (32'd1 << head_slot) : (taken ? (32'd1 << taken_slot) : '0);
 
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst) begin
       free <= '1;
+    end else if (flush) begin
+      free <= ~keep_onehot | release_onehot;
     end else begin
       free <= (free & ~alloc_onehot) | release_onehot | drop_onehot;
     end
   end
 
-  // allocation-order queue
-  assign head_slot = queue_slot[head[4:0]];
-  assign head_settled = head != settled;
-  assign head_valid = (head != tail) & ~(head_settled & ~queue_committed[head[4:0]]);
-  assign head_committed = head_settled & queue_committed[head[4:0]];
-  assign head_commit_now = resolve & resolve_commit & (settled == head) & (head != tail);
-  assign head_drop = head_settled & ~queue_committed[head[4:0]];
-  assign head_take = take & head_committed;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= head_take | (taken & ~release_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      taken_slot <= head_slot;
+    end
+  end
+
+  // flits awaiting their judgement, in allocation order. A flit is judged two cycles after its end, so at
+  // most three wait at once: the one arriving and two cut short by a sof in the cycles before.
+  assign resolve_slot = pending_slot[settled[1:0]];
 
   always_ff @(posedge clk) begin
     if (alloc & alloc_ok) begin
-      queue_slot[tail[4:0]] <= alloc_slot;
+      pending_slot[tail[1:0]] <= alloc_slot;
     end
+  end
+
+  // committed flits in order. The entry is written on every resolve to keep the late commit off the
+  // write enables. A flit that resolves holds a slot, so the queue is never full at that point.
+  always_ff @(posedge clk) begin
     if (resolve) begin
-      queue_committed[settled[4:0]] <= resolve_commit;
+      queue_slot[queue_tail[4:0]] <= resolve_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      head <= '0;
       settled <= '0;
       tail <= '0;
+      head <= '0;
+      queue_tail <= '0;
     end else begin
       if (alloc & alloc_ok) begin
-        tail <= tail + 6'd1;
+        tail <= tail + 3'd1;
       end
       if (resolve) begin
-        settled <= settled + 6'd1;
+        settled <= settled + 3'd1;
       end
-      if (head_drop | head_take) begin
+      if (resolve & resolve_commit) begin
+        queue_tail <= queue_tail + 6'd1;
+      end
+      if (head_take) begin
         head <= head + 6'd1;
       end
     end
   end
+
+  // the head is the oldest committed flit, else the oldest flit still arriving
+  assign head_committed = head != queue_tail;
+  assign head_valid = head_committed | (settled != tail);
+  assign head_slot = head_committed ? queue_slot[head[4:0]] : resolve_slot;
+  assign head_commit_now = resolve & resolve_commit & ~head_committed;
+  assign head_take = take & head_committed;
 
   // committed flits not yet taken
   always_ff @(posedge clk) begin

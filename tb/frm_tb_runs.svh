@@ -293,7 +293,7 @@
     end
 
     // core reset in mid-access
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 8; k++) begin
       bit in_data_phase = 0;
       fork
         ahb_access(0, cfg_addr(CABLE, A_HOLD_LIMIT), 0, r);

@@ -44,7 +44,8 @@ The lane logic must:
 * run its parallel interface on ``core_clk``,
 * deliver every flit that it receives, and flag with ``*_rx_uncorr`` one that FEC could not correct, because a dropped flit would let the next implicit sequence number be taken for the missing one,
 * fill the FEC bytes 250 to 255, which the block sends as zeros,
-* hold ``*_link_up`` low through every retrain, and retrain the hop when ``*_link_restart`` is high.
+* hold ``*_link_up`` low through every retrain, and retrain the hop when ``*_link_restart`` is high,
+* discard a flit on ``*_tx_*`` whose beat 0 the block showed before ``*_link_up`` rose, because the block finishes a flit under way across a restart and its ack or explicit sequence number must not reach the far end's new session.
 
 Both hops always restart together. After core reset both ``*_link_restart`` outputs are high until each ``*_link_up`` has been seen low.
 
@@ -87,7 +88,7 @@ Clocks and resets
 Each domain can be reset alone:
 
 * ``core_rst_n`` alone clears every flit, sequence number, counter and configuration register. While it is asserted ``*_rx_ready``, ``*_tx_valid``, ``irq`` and ``status_*`` are low, ``*_link_restart`` is high, and every AHB access, including one under way, ends with ERROR. After it both links must retrain before flits flow again.
-* ``fab_rst_n`` alone returns the AHB slave to idle. The core keeps its configuration, counters and traffic, and the first read after the reset returns the value that the core uses. A transfer in the first cycle after ``fab_rst_n`` rises is held with ``ahb_hreadyout`` low and then served.
+* ``fab_rst_n`` alone returns the AHB slave to idle. The core keeps its configuration, counters and traffic, and the first read after the reset returns the value that the core uses. A transfer presented while ``fab_rst_n`` is low ends with ERROR and changes nothing. A write whose data phase the reset cuts lands with its own data or not at all, whatever ``ahb_hwdata`` shows in the reset, provided that ``fab_rst_n`` falls no later than the reset of the master that issued it. A transfer in the first cycle after ``fab_rst_n`` rises is held with ``ahb_hreadyout`` low and then served.
 
 The interface document (Reset behaviour at the ports) gives the cycle-by-cycle behaviour.
 

@@ -64,7 +64,7 @@ The ``host_`` ports face the host-hop lane logic on the west edge and the ``cabl
      - 1
      - The block asks the lane logic to retrain the hop. It stays high until ``host_link_up`` has been seen low.
 
-A beat with ``valid`` high and ``sof`` low outside a flit, or ``sof`` high inside a flit, starts realignment: the receiver discards the partial flit, counts it as a receive error and starts again at the next ``sof``. Input gaps (``valid`` low) may occur between any two beats and only delay the flit. The lane logic must deliver every flit that it receives, with ``uncorr`` set for one that it cannot correct, and must never drop a whole flit, because a payload flit with an implicit sequence number would otherwise take the number of the missing one.
+A beat with ``valid`` high and ``sof`` low outside a flit, or ``sof`` high inside a flit, starts realignment: the receiver discards the partial flit and counts it as a receive error. A ``sof`` inside a flit begins a new flit at that beat. Beats before the first ``sof`` of a session, and beats without ``sof`` after a realignment until the next ``sof``, are discarded without another count. Input gaps (``valid`` low) may occur between any two beats and only delay the flit. The lane logic must deliver every flit that it receives, with ``uncorr`` set for one that it cannot correct, and must never drop a whole flit, because a payload flit with an implicit sequence number would otherwise take the number of the missing one.
 
 Link, interrupt and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,11 +152,12 @@ The slave follows AMBA AHB-Lite (AMBA 3 AHB-Lite Protocol Specification, slave i
      - 32
      - Read data
 
-A transfer is accepted at a rising ``fab_clk`` edge with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high. Every accepted transfer inserts wait states while it crosses to the core domain and back, typically four to six fabric cycles. It then ends in one of three ways:
+A transfer is accepted at a rising ``fab_clk`` edge with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high. Every accepted transfer inserts wait states while it crosses to the core domain and back. The write data is sampled once, at the first edge of the data phase, and the request goes to the core three edges later, once a fabric reset that fell during the data phase has reached the slave. An OKAY transfer therefore has seven wait states. It then ends in one of three ways:
 
 * OKAY, with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A read returns its data in that cycle.
 * ERROR, with the two-cycle response of AHB-Lite: one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high, then one with both high. A write that ends in ERROR changes nothing.
-* ERROR is given to an access of a size other than a word, to an address that the register map does not list, to any access while the core domain is in reset or has not yet reported ready, and to an access whose crossing a core reset cuts short.
+* ERROR is given to an access of a size other than a word, to an address that the register map does not list, to any access while the core domain is in reset or has not yet reported ready, and to an access whose crossing a core reset cuts short. The core reports ready 32 ``core_clk`` cycles after its reset ends inside, and the fabric side sees it two ``fab_clk`` edges later.
+* A transfer presented while ``fab_rst_n`` is low ends with ERROR after two wait states and changes nothing.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,14 +241,14 @@ Both resets are released through two-flop synchronisers, and every other flop ha
    * - ``core_rst_n`` released
      - ``*_rx_ready`` rises. Both links are asked to retrain, so every hop starts a new link session, and flits flow once both links are up again. The first AHB access after the fabric has seen the core ready completes normally.
    * - ``fab_rst_n`` low
-     - The AHB slave returns to idle with ``ahb_hreadyout`` high. The core domain keeps its configuration, counters and traffic.
+     - The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low from the third rising edge, after the second cycle of an ERROR response that was under way. A transfer presented while ``fab_rst_n`` is low ends with ERROR after two wait states, and no request reaches the core. A write whose data phase the reset cuts lands with the data that the master drove at the first edge of its data phase, or not at all, and never with what ``ahb_hwdata`` shows during the reset. The core domain keeps its configuration, counters and traffic.
    * - ``fab_rst_n`` released
-     - A transfer accepted at the first rising edge after ``fab_rst_n`` rises is captured, held with ``ahb_hreadyout`` low until the slave is out of reset, and then served. Before its first request the slave waits until the core's acknowledge is low. The first read returns the value in use in the core.
+     - A transfer accepted at the first rising edge after ``fab_rst_n`` rises is captured, held with ``ahb_hreadyout`` low until the slave is out of reset, and then served. ``fab_rst_n`` must meet the synchroniser's setup time before that edge, or the transfer may end with ERROR. Before its first request the slave waits until the core's acknowledge is low. The first read returns the value in use in the core.
 
 Register map
 ------------
 
-Registers are 32 bits wide, live in the ``core_clk`` domain and are reached through the request and acknowledge crossing. Unlisted bits read 0 and ignore writes. Every hop has its own block of configuration and counters. The host hop's configuration applies to the receive side of the host hop (the h2c holding buffer) and to the transmitter that drives ``host_tx``.
+Registers are 32 bits wide, live in the ``core_clk`` domain and are reached through the request and acknowledge crossing. Unlisted bits read 0 and ignore writes. A write to a read-only register ends OKAY and changes nothing. Every hop has its own block of configuration and counters. The host hop's configuration applies to the receive side of the host hop (the h2c holding buffer) and to the transmitter that drives ``host_tx``.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +283,12 @@ Registers are 32 bits wide, live in the ``core_clk`` domain and are reached thro
      - ``LINK_STATUS``
      - RO
      - 0x0000_0088
-     - Bits 3 to 0 ``status_host``, bits 7 to 4 ``status_cable``, bits 13 to 8 h2c holding-buffer occupancy, bits 21 to 16 c2h holding-buffer occupancy, bits 30 to 24 host-hop flits in flight, bit 31 zero
+     - Bits 3 to 0 ``status_host``, bits 7 to 4 ``status_cable``, bits 13 to 8 h2c holding-buffer occupancy, bits 21 to 16 c2h holding-buffer occupancy, bits 30 to 24 host-hop flits in flight, bit 31 zero. A new flit counts in flight from the edge after the one that loads its beat 0, until the ack that frees it takes effect.
    * - 0x014
      - ``CABLE_IN_FLIGHT``
      - RO
      - 0
-     - Bits 6 to 0: cable-hop flits in flight
+     - Bits 6 to 0: cable-hop flits in flight, counted as in ``LINK_STATUS``
    * - 0x020, 0x040
      - ``HOLD_THRESHOLD``
      - RW
@@ -302,17 +303,17 @@ Registers are 32 bits wide, live in the ``core_clk`` domain and are reached thro
      - ``REPLAY_TIMEOUT``
      - RW
      - 256, 1024
-     - Bits 15 to 0. Core cycles from the last transmission of the oldest unacknowledged flit to a replay.
+     - Bits 15 to 0. Core cycles from the last transmission of the oldest unacknowledged flit to a replay. The timer fires this many cycles plus 3 after the edge that loads the flit's beat 0, or plus 4 for a replayed flit (Transmit rules in the specification).
    * - 0x02C, 0x04C
      - ``NAK_WINDOW``
      - RW
      - 128, 576
-     - Bits 15 to 0. A repeated NAK of n is ignored until this many core cycles after flit n + 1 was last sent. Set to one round trip of the hop.
+     - Bits 15 to 0. A repeated NAK of n is ignored until this many core cycles after flit n + 1 was last sent. The window opens this many cycles plus 4 after the edge that loads beat 0 of the replayed flit n + 1, and never sooner than 6 cycles after it. Set to one round trip of the hop.
    * - 0x030, 0x050
      - ``REPLAY_LIMIT``
      - RW
      - 4
-     - Bits 2 to 0. Replays in a row from one sequence number, without ack progress, that end the link session. 0 means 8.
+     - Bits 2 to 0. Replays in a row from one sequence number, without ack progress, that end the link session. 0 means 8. A value written below the count already reached acts once the count, which wraps at 16, reaches it.
    * - 0x100 to 0x124
      - host counters
      - RW
@@ -405,7 +406,9 @@ Requests that meet
      - Cannot happen. The write port owns even cycles and the read port odd cycles of a free-running phase bit.
    * - A holding-buffer slot freed by the transmitter in the cycle that the receiver allocates one
      - The freed slot is free from the next cycle.
+   * - A flit that is not stored and the next flit's beat 0, with no other slot free
+     - The slot of the flit that is not stored is free from the cycle after its judgement, 3 cycles after its beat 7 is at the receive pins. A flit whose beat 0 arrives in that cycle or later takes it. A flit that follows without a gap allocates 2 cycles earlier and is dropped as full.
    * - A DLLP arriving at a full DLLP queue
      - The oldest queued DLLP is dropped and counted, and the new one is queued. An UpdateFC carries an absolute credit limit, so a later one supersedes a dropped one.
    * - Flits in both directions and acks crossing between the hops
-     - The two directions are independent except through the translator. An ack or NAK takes effect on the transmitter of the other direction two cycles after the end of the flit that carries it. A slot whose read-ahead has already started and whose choice the ack or NAK changes carries a NOP flit, and the new choice applies from the following slot.
+     - The two directions are independent except through the translator. An ack or NAK changes the other direction's transmit state at the fourth ``core_clk`` edge after the edge that takes beat 7 of the flit that carries it. A slot whose read-ahead has already started and whose choice the ack or NAK changes carries a NOP flit, or the flit of the new choice when its first beats have been read ahead by the slot boundary, and the new choice applies from the following slot.

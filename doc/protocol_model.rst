@@ -154,7 +154,7 @@ Cycle model
 
 The cycle model has one hop's transmitter and the receive side of the same hop only as a source of acks and NAKs. Each rule is one core cycle and chooses the cycle's inputs: an ack or NAK of any sequence number from the last acknowledged one to the last one sent, the replay timer (while flits are outstanding and no replay runs), the end of the NAK window, the commit of the holding buffer's head flit, and ``tx_ready``. A slot has 8 cycles. Cycle 0 is the slot boundary, cycle 1 starts the read-ahead for the next slot, and ``tx_ready`` low holds any of cycles 2 to 7 for one more cycle.
 
-Two transmitters take the same inputs. The abstract transmitter follows the transmit rules with counters only. The pipeline has the in-flight table (a valid bit and a sequence number for each of ``WINDOW`` entries), the replay buffer written at slot (sequence number mod ``WINDOW``) on each new-flit slot, and the read-ahead address register. An ack or NAK input is the cycle in which it takes effect (two cycles after the end of the flit that carries it), and it is applied after that cycle's slot decision. An input in cycle 0 therefore counts for the next slot, and an input in cycles 1 to 7 comes after the read-ahead has started.
+Two transmitters take the same inputs. The abstract transmitter follows the transmit rules with counters only. The pipeline has the in-flight table (a valid bit and a sequence number for each of ``WINDOW`` entries), the replay buffer written at slot (sequence number mod ``WINDOW``) on each new-flit slot, and the read-ahead address register. An ack or NAK input is the cycle in which it takes effect (the cycle that ends at the fourth ``core_clk`` edge after the edge that takes beat 7 of the flit that carries it), and it is applied after that cycle's slot decision. An input in cycle 0 therefore counts for the next slot, and an input in cycles 1 to 7 comes after the read-ahead has started.
 
 Both transmitters choose the flit for a slot in cycle 1 of the slot before it. The pipeline then loads the read-ahead address with the replay pointer for a replayed flit, or checks the in-flight table for a new flit. At the boundary it drops the read-ahead and sends a NOP when the choice no longer holds. A replayed flit is dropped when the replay has ended or its pointer has moved off the read-ahead address, and a new flit is dropped when a replay has started. A new flit whose holding-buffer flit has not been committed also becomes a NOP, and a NOP choice stays a NOP. The replay pointer and the next sequence number do not move in a NOP slot, so the read-ahead of the following slot makes the new choice.
 
@@ -223,7 +223,7 @@ The replay buffer is read one slot ahead, so the address of the flit for a slot 
 
 A K1 that takes effect in cycle 7 follows the same path in the model, because a NAK acts as an ack and then starts the replay. An ack that frees the read flit in the middle of a replay does the same. Sending the stale flit with its own number is harmless under the explicit-number rule of case 1 (the far end drops a duplicate), but giving it or the next flit the number that the abstract transmitter would use loses a flit. Smallest fix, in Transmit rules and Pipeline and latency: the choice for a slot (replay and which flit, new, or NOP) and the in-flight check are made in the first cycle of the previous slot, when its read-ahead starts, and an ack, NAK or timer expiry that takes effect later applies from the slot after. The commit at the boundary can only turn a new flit into a NOP. The row "Flits in both directions and acks crossing between the hops" of Requests that meet in the interface document changes to match. The reaction to an ack or NAK grows by at most one slot (8 cycles), which ``NAK_WINDOW`` and ``REPLAY_TIMEOUT`` cover.
 
-The specification took a variant of this fix, which the RTL already had. A change after the read-ahead has started turns the slot into a NOP flit, and the new choice applies from the following slot, so no stale flit is sent. The cycle model has this NOP slot (``FIX_READ_AHEAD`` set to 1), and ``cyc_fixed`` passes with it. Under this rule the slot of step 4 carries a NOP, since the timer of step 3 changed the choice after the read-ahead had started, and P2 (E2) goes out in the slot after it. Runs ``cyc_mutant_stale_replay`` and ``cyc_mutant_stale_new`` send the read-ahead flit in spite of the change and must fail, and so must ``cyc_mutant_extra_nop``, which turns a slot into a NOP after any late ack, NAK or timer. The earlier variant, which sent the stale flit with its own number, is no longer in the model. The bench run ``model`` covers the NOP slot on the cable hop.
+The specification took a variant of this fix, which the RTL already had. A slot whose choice changes after the read-ahead has started carries a NOP flit, or the flit of the new choice when its first beats have been read ahead by the slot boundary, and the new choice applies from the following slot, so no stale flit is sent. The cycle model has this NOP slot (``FIX_READ_AHEAD`` set to 1), and ``cyc_fixed`` passes with it. Under this rule the slot of step 4 carries a NOP, since the timer of step 3 changed the choice after the read-ahead had started, and P2 (E2) goes out in the slot after it. Runs ``cyc_mutant_stale_replay`` and ``cyc_mutant_stale_new`` send the read-ahead flit in spite of the change and must fail, and so must ``cyc_mutant_extra_nop``, which turns a slot into a NOP after any late ack, NAK or timer. The earlier variant, which sent the stale flit with its own number, is no longer in the model. The bench run ``model`` covers the NOP slot on the cable hop.
 
 Case 3: an implicit payload flit at session start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,6 +300,7 @@ Known weaknesses
 * Liveness is checked with timer events that can occur at any time. It shows that from every state delivery of every payload is still possible, not that it happens under a given timer setting, so it does not check that ``HOLD_LIMIT`` is shorter than the far end's replay timer.
 * The far ends are modelled with the block's rules. A PCIe 6.0 host's own rules for explicit sequence numbers and repeated NAKs are not modelled.
 * In the cycle model both transmitters use the same ack, NAK and timer procedures, and the pipeline decides whether to drop its read-ahead from the same replay pointer that the abstract transmitter compares. The comparison therefore checks the read-ahead register, the in-flight table and the replay buffer against the counters, but an error in the ack and replay handling that both share is only found by the table invariants. Both also take the same reading of a changed choice (see Decisions), so the model does not show that the RTL takes it.
+* The cycle model has only the NOP variant of a late change. The pipeline of the RTL also sends the flit of the new choice at the boundary when its first beats have been read ahead by then, and the model does not contain that variant.
 * The cycle model has no liveness check, so it does not show that NOP slots in place of flits come to an end. Each one needs ack progress or a replay start after the read-ahead, and these are bounded by the flits sent, the NAK window and the replay timer, but that bound is reasoned and not checked.
 * The cycle model leaves out the explicit-number choice. It does not check that the payload flit after a NOP slot that followed an ack skip carries an explicit number, nor the rule that an ack of a replayed flit taking effect in the cycle after its boundary counts as a skip.
 * The message model has no NOP slot. A NOP slot only delays the block's next flit, which the untimed message model covers, but the message model sends a NOP only into an empty link, so a NOP slot between two payload flits on the same link is not in it.

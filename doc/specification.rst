@@ -119,28 +119,30 @@ Acks are sent in the flits of the hop's own transmitter, which belongs to the ot
 
 ``ack_wire`` follows ``rx_next`` - 1 except during hold-back. Acks are held back while the hop's holding buffer holds more flits than ``HOLD_THRESHOLD``. Every ack, NAK and duplicate answer then names the ``ack_wire`` of the moment that hold-back began, never a stored flit beyond it. A NAK of ``ack_wire`` also acknowledges every flit up to ``ack_wire``, so the far end replays from ``ack_wire`` + 1, and the receiver drops the flits that it already holds as duplicates until ``rx_next`` arrives.
 
-Hold-back lasts at most ``HOLD_LIMIT`` core cycles. ``ack_wire`` then takes ``rx_next`` - 1 for one flit, and a new hold-back period starts if the buffer is still above the threshold. ``HOLD_LIMIT`` must be shorter than the far end's replay timer, or the far end replays flits that the block already holds, which it then drops as duplicates.
+Hold-back lasts at most ``HOLD_LIMIT`` core cycles. A period counts from two cycles after the commit of the flit that takes the buffer above ``HOLD_THRESHOLD``. A write to ``HOLD_LIMIT`` or ``HOLD_THRESHOLD`` applies at once, to a period under way too. ``ack_wire`` then takes ``rx_next`` - 1 for one flit, and a new hold-back period starts if the buffer is still above the threshold. ``HOLD_LIMIT`` must be shorter than the far end's replay timer, or the far end replays flits that the block already holds, which it then drops as duplicates.
 
 Ack hold-back slows the far end but cannot stop it. The holding buffer has 32 slots. With the default threshold of 16 its headroom of 16 slots covers a replay of up to 16 flits on the other hop at full traffic, because one flit arrives for every replayed flit sent. A longer replay fills the buffer, and the flits that find it full are dropped and NAKed, so the far end replays them too. The threshold leaves room above it for a host round trip of about 100 ns, 14 flit slots at 890 ps, so hold-back starts before the buffer is full.
 
 Transmit rules
 --------------
 
-Every slot of 8 accepted beats carries a replayed, a new or a NOP flit, in that priority. A slot stretches by one cycle for each cycle in which ``tx_ready`` is low. The choice for a slot (a replay and which flit, a new flit, or a NOP) and the in-flight check are made when the slot's read-ahead starts, one slot before it. An ack, NAK or replay timer that takes effect after that and changes the choice turns the slot into a NOP flit, and the new choice applies from the following slot. The commit at the slot boundary can likewise only turn a new flit into a NOP. No flit is therefore sent that the state at its boundary no longer calls for, at the cost of one NOP slot for each such change.
+Every slot of 8 accepted beats carries a replayed, a new or a NOP flit, in that priority. The first slot of a session is decided in the session's first cycle and carries a NOP flit, whose beat 0 is shown in the next cycle. Where a flit of the previous session is still under way on the port, the first slot follows that flit's beat 7. A slot stretches by one cycle for each cycle in which ``tx_ready`` is low. The choice for a slot (a replay and which flit, a new flit, or a NOP) and the in-flight check are made when the slot's read-ahead starts, one slot before it. A slot whose choice an ack, NAK or replay timer changes after that carries a NOP flit, or the flit of the new choice when its first beats have been read ahead by the slot boundary, and the new choice applies from the following slot. The commit at the slot boundary can likewise only turn a new flit into a NOP. No flit is therefore sent that the state at its boundary no longer calls for, at the cost of at most one NOP slot for each such change.
 
-* A new flit is the oldest committed flit of the holding buffer. It takes the hop's next transmit sequence number, is written with its new DLP bytes and CRC into the replay buffer at slot (sequence number mod 64), enters the in-flight table, and frees its holding-buffer slot.
+* A new flit is the oldest committed flit of the holding buffer. It takes the hop's next transmit sequence number, is written with its new DLP bytes and CRC into the replay buffer at slot (sequence number mod 64), enters the in-flight table, and frees its holding-buffer slot two cycles after the read of its last beat pair, during the flit's slot.
 * No new flit is sent while ``IN_FLIGHT_ENTRIES`` flits are outstanding.
 * A NOP flit carries zero TLP bytes, the hop's ack or NAK and the next DLLP of the direction's queue.
 * Every flit, new, replayed or NOP, carries the next queued DLLP, if any, and otherwise DLLP type 0.
 
-The in-flight table holds, for each outstanding flit, its sequence number and the core cycle in which it was last sent. An ack of n frees every entry up to n. An ack that names no outstanding flit is ignored.
+The in-flight table holds, for each outstanding flit, its sequence number and the core cycle in which it was last sent. A flit counts as sent at the edge that loads its beat 0, and is outstanding from the edge after it. An ack of n frees every entry up to n. An ack that names no outstanding flit is ignored.
 
 A replay resends every unacknowledged flit in order, from the oldest. It starts on:
 
-* a NAK of n with outstanding flits after n. The NAK first acts as an ack of n. A NAK behind the last acked number, or of a flit never sent, is ignored. A NAK that repeats the number of the last NAK that started a replay is ignored until flit n + 1 has been sent again in the current replay and ``NAK_WINDOW`` cycles have passed since, because the far end repeats its NAK in every flit until the missing flit arrives. A lost retry is then covered by the replay timer.
+* a NAK of n with outstanding flits after n. The NAK first acts as an ack of n. A NAK behind the last acked number, or of a flit never sent, is ignored, and so is a NAK of n that takes effect before n + 1 is outstanding. A NAK that repeats the number of the last NAK that started a replay is ignored until flit n + 1 has been sent again in the current replay and ``NAK_WINDOW`` cycles have passed since, because the far end repeats its NAK in every flit until the missing flit arrives. A lost retry is then covered by the replay timer.
 * the replay timer: ``REPLAY_TIMEOUT`` cycles since the oldest unacknowledged flit was last sent.
 
-Each replayed flit is read from the replay buffer and sent with the hop's current ack or NAK. Its CRC is updated from the DLP difference as for a new flit. The first replayed flit carries an explicit sequence number. An ack during a replay frees its entries, and the replay goes on from the later of its own position and the first flit still outstanding. When an ack moves the replay past flits that it had not yet sent, or ends it early, the next payload flit carries an explicit sequence number, because the far end could not otherwise number it. The hop learns that a replayed flit was sent one cycle after its slot boundary, so an ack of that flit that takes effect after its slot can no longer be turned into a NOP, and before that cycle, is also taken as a skip. The next payload flit then carries an explicit number in place of the ack, which goes out one flit later. The receive rules accept an explicit number in any payload flit, so this costs no flit. New flits wait until the replay has ended. The replay timer does not run during a replay.
+The replay timer fires ``REPLAY_TIMEOUT`` + 3 cycles after the edge that loads the flit's beat 0, or + 4 for a replayed flit, and one cycle later when an ack or NAK takes effect in the cycle in which it would fire. The NAK window opens ``NAK_WINDOW`` + 4 cycles after the edge that loads beat 0 of the replayed flit n + 1, and 6 cycles after it at the earliest.
+
+Each replayed flit is read from the replay buffer and sent with the hop's current ack or NAK. Its CRC is updated from the DLP difference as for a new flit. The first replayed flit carries an explicit sequence number. An ack during a replay frees its entries, and the replay goes on from the later of its own position and the first flit still outstanding. When an ack moves the replay past flits that it had not yet sent, or ends it early, the next payload flit carries an explicit sequence number, because the far end could not otherwise number it. The hop records a replayed flit as sent in the cycle after the edge that loads its beat 0. An ack of that flit that takes effect before then counts as a skip, so the next payload flit carries an explicit number and the ack goes out one flit later. A NAK that takes effect in that cycle and names the flit before it starts the new replay at that flit, which has already gone out as committed. If it carried no explicit number, it is sent again in the next slot with one, as the first flit of the new replay. If it carried one, it counts as the first flit of the new replay. The receive rules accept an explicit number in any payload flit, so this costs no flit. New flits wait until the replay has ended. The replay timer does not run during a replay.
 
 Replays that start in a row from the same sequence number without ack progress are counted. The trigger that would start replay number ``REPLAY_LIMIT`` sends nothing, sets the hop's replay-limit interrupt and starts a link restart. This ends the loop in which a flit corrupted inside the block fails at the far end on every replay. Note that the far end's NAKs for flits that find its buffer full count too, so a far-end buffer that stays full without ack progress through ``REPLAY_LIMIT`` replays also ends the session.
 
@@ -163,7 +165,7 @@ A link session runs while both ``*_link_up`` inputs are high and no restart is p
 
 A restart sets both ``*_link_restart`` outputs, discards every flit in both holding buffers, both replay buffers and both DLLP queues, and returns the sequence state, in-flight tables, NAK flags and hold-back of both hops to their session-start values. Each ``*_link_restart`` falls once its ``*_link_up`` has been seen low. A new session starts when both restart outputs are low and both links are up.
 
-Outside a session the receivers keep ``*_rx_ready`` high and discard every beat, and the transmitters start no flit. A flit already under way on a transmit port finishes its 8 beats.
+Outside a session the receivers keep ``*_rx_ready`` high and discard every beat, and the transmitters start no flit. A flit already under way on a transmit port, one whose beat 0 is shown but not yet taken included, finishes its own 8 beats however long ``tx_ready`` stays low. A new flit's holding-buffer slot stays allocated into the next session until its last beat pair has been read, and is then freed once. Every other slot is free from the cycle after the restart. The lane logic discards a flit on ``*_tx_*`` whose beat 0 the block showed before ``*_link_up`` rose, because its ack or explicit sequence number must not reach the far end's new session.
 
 Units
 -----
@@ -233,7 +235,7 @@ The CRC is computed as a contribution of each beat (a registered tree from 256 b
    * - worst case
      - 18
 
-There is no bypass register. The transmitter reads the head flit's beats from the holding buffer ahead of each slot boundary, before that flit's CRC result is known, and the commit at the boundary selects the flit or a NOP. The receiver therefore writes the next flit into another slot before the previous one commits, and a flit that fails releases its slot. Latency is stated with gap-free input and ``tx_ready`` high. Each input gap or ready-low cycle adds one cycle. The testbench reports the figure both ways, back-to-back flits included.
+There is no bypass register. The transmitter reads the head flit's beats from the holding buffer ahead of each slot boundary, before that flit's CRC result is known, and the commit at the boundary selects the flit or a NOP. The receiver therefore writes the next flit into another slot before the previous one commits. A slot is allocated at beat 0 of every flit, and flits keep their arrival order until they are judged, 3 cycles after beat 7 is at the receive pins. A stored flit then joins the commit order, which the transmitter reads from its head. A flit that is not stored (bad, NOP, duplicate, ahead or refused) leaves the arrival order in that cycle, and its slot is free from the next cycle, so only stored flits hold slots while the transmitter waits. A flit whose read-ahead has started and that then fails is dropped from the read in the cycle after its judgement. Latency is stated with gap-free input and ``tx_ready`` high. Each input gap or ready-low cycle adds one cycle. The testbench reports the figure both ways, back-to-back flits included.
 
 Clocks, resets and modes
 ------------------------
@@ -270,7 +272,7 @@ The clocks are asynchronous. Setup is signed off at SS (0.63 V, 100 C) with 5% O
 
 Each reset passes a two-flop synchroniser in its own domain (``frm_reset_sync``), and every other flop resets synchronously, because the kit's scan flops have no asynchronous reset. The configuration registers and counters live in the core domain. The fabric side reaches them through a four-phase request and acknowledge handshake. A core-ready level, cleared by core reset, is synchronised into the fabric domain. While it is low every AHB access ends with ERROR, and a handshake that a core reset cuts short also ends with ERROR. After its own reset the fabric side waits for the acknowledge to fall before its first request.
 
-The AHB address phase is captured by logic that the fabric reset does not clear in the cycle of an accepted transfer, so a transfer accepted in the first cycle after ``fab_rst_n`` rises, while the synchronised reset is still active, is held with ``ahb_hreadyout`` low and served once the reset has ended.
+The AHB address phase is captured by logic that the fabric reset does not clear in the cycle of an accepted transfer. A transfer accepted while the synchronised reset is high is held for two edges, by which time the synchronised reset shows ``fab_rst_n`` as it was at the accepting edge. A transfer presented in a fabric reset then ends with ERROR, and one accepted at the first edge after ``fab_rst_n`` rises is served once the reset has ended. The write data is sampled once, at the first edge of the data phase, and the request rises three edges later. A fabric reset that falls before that sample reaches the slave before the request and ends the transfer, so a value that a master drives in its own reset never reaches a register.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,8 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
-# the spares stage against release 1.0's base, which make rebuilds as the eco stage's database filled without
-# spares (base_without_spares.odb)
+# the spares stage against the base before it, the eco stage's database filled without spares
+# (base_without_spares.odb)
 [frozen]
 start = "$flow/base_without_spares.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]

@@ -6,7 +6,9 @@
 
 The picture is drawn from the base's final DEF with spare cells (runs/spares_stage.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1 adds spare cells to both revisions and replaces the ECO route (below); it is under way. Its base with spares is signed off: rebuilt from a clean checkout of commit d4df88a, it passes `signoff run --release` (SIGNOFF PASS, 30 checks, none open) and its own checks (runs/release_1.1.rst). Its ECO revision with spares is not: the ECO rounds' held route does not settle in round 2 (Open). The held route changed after that rebuild; the base that this commit builds passes `signoff run --release` as well (Open). The table gives release 1.0's signed-off figures and the base with spares beside them.
+The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). Both revisions are being laid out again from this RTL (Open), so the layout figures of the table below come from the RTL before the repairs.
+
+Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1, which adds spare cells to both revisions and replaces the ECO route (below), is deferred behind the repairs; its spares stage and held route stay in the flow. Its base with spares was signed off at commit d4df88a (SIGNOFF PASS with `--release`, runs/release_1.1.rst) and its ECO revision with spares never was. The table gives release 1.0's signed-off figures and that base with spares beside them.
 
 ## Targets and results
 
@@ -88,6 +90,7 @@ Closed:
 
 Open:
 
+* The layout of the repaired RTL: both revisions, their whole sign-off runs (each ECO round's included), own checks and views have not run on it yet. Until they have, the layout rows of the table describe the RTL before the repairs.
 * Release 1.1 is not complete. The ECO revision with spares is not rebuilt: round 2 leaves 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried so far settles there. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.

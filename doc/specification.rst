@@ -558,7 +558,7 @@ From global route to the routed extraction, the endpoints that reached the post-
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 7444575 (``IN_FLIGHT_ENTRIES`` = 48, 88,733 synthesised cells). With it the outline, pins, macro placement, power grid and clock tree structure are frozen. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 7444575 (``IN_FLIGHT_ENTRIES`` = 48, 88,733 synthesised cells), with the repairs of six faults that tests found at commit f719e14 (88,275 cells). With it the outline, pins, macro placement, power grid and clock tree structure are frozen. A later RTL change needs a reason from a report, a review or a failing test.
 
 The first sign-off run on a routed database (run p08) found two faults of the layout that only a change to the frozen structure removes, so both were changed with the outline and pins kept. The 128x64 stacks gained their 0.096 um gaps, because each macro's lowest pin broke the M4 spacing to the macro below (12 router markers). The M5 and M6 straps were stopped at the core edge, because they reached the die edge and shorted to north-edge pins (two shorts in LVS, M5 and M6 spacing errors in DRC). The M8 and M9 straps were widened from 1.6 um every 12 and 12.5 um to the mesh above, because VSS dropped 6.3% at the holding buffers in the corners. Synthesis also keeps the RTL's state encoding from then on, since the register-by-register comparison with the RTL found the AHB slave's state register re-encoded.
 

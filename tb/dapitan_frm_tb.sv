@@ -475,6 +475,7 @@ module dapitan_frm_tb;
       reject_permille[h] = 0;
       reject_seq[h] = -1;
       reject_once_seq[h] = -1;
+      lose_seq[h] = -1;
       ack_freeze[h] = 0;
       nop_only_dllp[h] = 0;
       ready_force[h] = -1;

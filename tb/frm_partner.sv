@@ -399,6 +399,14 @@ module frm_partner
       sessions[HOP]++;
     end
 
+    // a lost flit leaves no trace at the far end, so neither its ack nor a NAK follows
+    if (f_payload(f) && w.seq >= 0 && w.seq == lose_seq[HOP]) begin
+      if (--lose_times[HOP] <= 0) lose_seq[HOP] = -1;
+      if (trace_on) note($sformatf("%s partner loses flit seq %0d", NAME, w.seq));
+      if (f_dtype(f) != 0) dl_mark_one(RXD, f_dtype(f), f_dllp(f));
+      return;
+    end
+
     reject = !w.crc_ok || cmd == 3;
     if (f_payload(f) && w.seq >= 0) begin
       if (w.seq == reject_seq[HOP]) reject = 1;

@@ -150,6 +150,8 @@ package frm_tb_pkg;
   int reject_permille [2] = '{0, 0};
   int reject_seq [2] = '{-1, -1};
   int reject_once_seq [2] = '{-1, -1};
+  int lose_seq [2] = '{-1, -1};
+  int lose_times [2] = '{0, 0};
   int wire_delay [2] = '{2, 2};
   int partner_timeout [2] = '{600, 1400};
   int partner_nak_window [2] = '{64, 400};

@@ -503,6 +503,71 @@
     run_slot_streams();
   endtask
 
+  // a flit that the far end loses without a NAK while it is the only one outstanding, and then its replay
+  task automatic inflight_lost_flit(int h, int timeout, output int late_new, output int late_replay);
+    string hop = h == HOST ? "host" : "cable";
+    string what = $sformatf("inflight: %s hop, REPLAY_TIMEOUT %0d", hop, timeout);
+    int src = 1 - h;
+    int r0 = seen_replays[h];
+    int s;
+    int t;
+    longint sent_at;
+    longint first;
+    longint second;
+    logic [31:0] replays0;
+    logic [31:0] timer0;
+    logic [31:0] replays;
+    logic [31:0] timer;
+
+    late_new = -1;
+    late_replay = -1;
+    reg_write(cfg_addr(h, A_REPLAY_TIMEOUT), timeout);
+    reg_read(cnt_addr(h, C_REPLAYS), replays0);
+    reg_read(cnt_addr(h, C_TIMER_REPLAYS), timer0);
+    if (hop_in_flight(h) != 0) fail($sformatf("%s: %0d flits outstanding before the lost flit", what, hop_in_flight(h)));
+    s = seq_add(h == HOST ? u_host.max_seq : u_cable.max_seq, 1);
+    lose_seq[h] = s;
+    lose_times[h] = 2;
+    budget[src] = 1;
+    load_permille[src] = 1000;
+    for (t = 0; seen_replays[h] < r0 + 2 && t < 2 * timeout + 400; t++) wait_core(1);
+    load_permille[src] = 0;
+    if (seen_replays[h] < r0 + 2) begin
+      fail($sformatf("%s: %0d timer replays of flit %0d, lost at the far end once new and once replayed",
+                     what, seen_replays[h] - r0, s));
+      lose_seq[h] = -1;
+      return;
+    end
+
+    // the timer expires REPLAY_TIMEOUT + 3 cycles after a new flit's beat 0 and + 4 after a replayed one's.
+    // The replay takes the first slot that starts at least 4 cycles after the expiry, or 5 at the other
+    // parity of the phase bit, so its beat 0 follows the expiry by 4 to 12 cycles.
+    sent_at = h == HOST ? u_host.out_cyc[s] : u_cable.out_cyc[s];
+    first = replay_starts[h][r0] - sent_at;
+    second = replay_starts[h][r0 + 1] - replay_starts[h][r0];
+    late_new = int'(first) - timeout - 3;
+    late_replay = int'(second) - timeout - 4;
+    note($sformatf("%s: flit %0d replayed %0d cycles after it was sent, and again %0d cycles after the replay",
+                   what, s, first, second));
+    if (late_new < 4 || late_new > 12)
+      fail($sformatf("%s: lost flit %0d replayed %0d cycles after it was sent, expected %0d to %0d",
+                     what, s, first, timeout + 7, timeout + 15));
+    if (late_replay < 4 || late_replay > 12)
+      fail($sformatf("%s: lost replay of flit %0d sent again %0d cycles after it, expected %0d to %0d",
+                     what, s, second, timeout + 8, timeout + 16));
+
+    // the far end takes the second replay, and its ack ends the timer
+    while (cyc < replay_starts[h][r0 + 1] + timeout + 20) wait_core(1);
+    reg_read(cnt_addr(h, C_REPLAYS), replays);
+    reg_read(cnt_addr(h, C_TIMER_REPLAYS), timer);
+    if (seen_replays[h] != r0 + 2 || hop_in_flight(h) != 0)
+      fail($sformatf("%s: %0d replays and %0d flits outstanding after the far end took flit %0d",
+                     what, seen_replays[h] - r0, hop_in_flight(h), s));
+    if (replays - replays0 != 2 || timer - timer0 != 2)
+      fail($sformatf("%s: replay counter moved by %0d and timer replay counter by %0d, expected 2 and 2",
+                     what, replays - replays0, timer - timer0));
+  endtask
+
   // full in-flight table and replay timer
   task automatic run_inflight();
     logic [31:0] d;
@@ -582,6 +647,35 @@
     for (int h = 0; h < 2; h++)
       if (seen_replays[h] < 64) fail($sformatf("inflight: only %0d timer replays with trailing acks on the %s hop", seen_replays[h], h == HOST ? "host" : "cable"));
     check_counters("inflight trailing acks", 1, 80);
+
+    // lost flit and lost replay, with the expiry at every slot phase and both phase-bit parities
+    watchdog_cycles = cyc + 30000;
+    for (int h = 0; h < 2; h++)
+      for (int parity = 0; parity < 2; parity++) begin
+        string hop = h == HOST ? "host" : "cable";
+        string side = parity == 0 ? "first" : "other";
+        logic [15:0] reached_new = 0;
+        logic [15:0] reached_replay = 0;
+        if (parity == 1) begin
+          ready_low_len[h] = 1;
+          ready_low_beat[h] = 3;
+          wait_core(30);
+        end
+        for (int k = 0; k < 8; k++) begin
+          int late_new;
+          int late_replay;
+          inflight_lost_flit(h, 100 + k, late_new, late_replay);
+          if (late_new >= 0 && late_new < 16) reached_new[late_new] = 1;
+          if (late_replay >= 0 && late_replay < 16) reached_replay[late_replay] = 1;
+        end
+        note($sformatf("inflight: %s hop, %s phase-bit parity: replays of a lost flit %0b and of a lost replay %0b cycles after the expiry",
+                       hop, side, reached_new, reached_replay));
+        if ($countones(reached_new) != 8 || $countones(reached_replay) != 8)
+          fail($sformatf("inflight: %s hop, %s phase-bit parity: replays of a lost flit %0b and of a lost replay %0b cycles after the expiry, not 8 slot phases each",
+                         hop, side, reached_new, reached_replay));
+      end
+    drain();
+    check_counters("inflight lost flits", 1, 80);
   endtask
 
   // single and back-to-back flits at every slot phase, and tx_ready low at every beat

@@ -139,6 +139,45 @@
     check_counters("resets", 1);
   endtask
 
+  // back-to-back transfers with core_clk slowed down, so that a transfer waits for the core's acknowledge
+  // of the one before it to fall
+  task automatic ahb_slow_core();
+    real periods [] = '{4.3, 6.1, 8.9, 12.7};
+    logic [11:0] targets [] = '{cfg_addr(HOST, A_HOLD_LIMIT), cfg_addr(CABLE, A_HOLD_LIMIT),
+                                cfg_addr(HOST, A_NAK_WINDOW), cfg_addr(CABLE, A_REPLAY_TIMEOUT)};
+    real high = core_high;
+    real low = core_low;
+    int waits = 0;
+
+    foreach (periods[p]) begin
+      ahb_req_t q [$];
+      ahb_rsp_t rs [$];
+      @(posedge core_clk);
+      core_high = periods[p] / 2.0;
+      core_low = periods[p] - core_high;
+      foreach (targets[i]) q.push_back(req(1, targets[i], 32'h300 + 32'(16 * p + i)));
+      foreach (targets[i]) q.push_back(req(0, targets[i]));
+      ahb_run(q, rs);
+      foreach (rs[i]) begin
+        int k = i % targets.size();
+        string kind = i < targets.size() ? "write" : "read";
+        string what = $sformatf("ahb: core_clk at %.1f ns, %s of %03h", periods[p], kind, targets[k]);
+        if (rs[i].error || rs[i].aborted) fail($sformatf("%s ended with %s", what, ending(rs[i])));
+        else if (i >= targets.size() && rs[i].rdata != 32'h300 + 32'(16 * p + k))
+          fail($sformatf("%s reads %0d, expected %0d", what, rs[i].rdata, 32'h300 + 32'(16 * p + k)));
+        if (rs[i].waits > waits) waits = rs[i].waits;
+      end
+    end
+    @(posedge core_clk);
+    core_high = high;
+    core_low = low;
+    wait_core(4);
+    foreach (targets[i]) reg_check(targets[i], 32'h300 + 32'(16 * (periods.size() - 1) + i), "ahb: register after the slow core clock");
+    note($sformatf("ahb: %0d transfers with core_clk at %.1f to %.1f ns, at most %0d wait states", 2 * targets.size() * periods.size(),
+                   periods[0], periods[periods.size() - 1], waits));
+    foreach (cfg_regs[i]) reg_write(cfg_regs[i].addr, cfg_regs[i].reset);
+  endtask
+
   // ahb-lite slave
   task automatic run_ahb();
     ahb_rsp_t r;
@@ -368,6 +407,7 @@
     note($sformatf("ahb: %0d transfers, %0d to %0d wait states", ahb_transfers, ahb_wait_min, ahb_wait_max));
     if (ahb_wait_max > 16) fail($sformatf("ahb: %0d wait states in one transfer", ahb_wait_max));
     ahb_cut_writes();
+    ahb_slow_core();
   endtask
 
   // sequence numbers past 1023, duplicates, flits ahead and explicit numbers

@@ -12,36 +12,36 @@ Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off
 
 ## Targets and results
 
-Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins.
+Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from sign-off's function checks at commit 2370e60 (`make function`: bench, coverage and mutants) and from the synthesis and floorplan stages of run p11, the layout of that RTL, which is still running.
 
-| target | specification | release 1.0, measured | base with spares (1.1) | from |
-|---|---|---|---|---|
-| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
-| `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | 48 | specification, Sizes |
-| throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | 8 cycles | bench `workload`, sign-off of p10 |
-| forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | 18 gap-free, 20 with gaps | bench `workload`, sign-off of p10 |
-| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | sign-off of p10 |
-| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | sign-off of p10 |
-| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
-| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | sign-off of p10 |
-| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | `make check-vt` on p10 |
-| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | floorplan check on p10 |
-| outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | unchanged (frozen check) | sign-off goal `die_area_um2`, floorplan check |
-| bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | sign-off of p10 |
-| coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | sign-off of p10 |
-| mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 | sign-off of p10 |
-| equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | sign-off of p10 |
-| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | sign-off of p10 |
-| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | sign-off of p10 |
-| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | sign-off of p10 |
-| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | sign-off of round 3 |
-| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | sign-off of round 3 |
-| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | `scripts/check_eco_round.tcl`, PASS on each round |
-| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | sign-off of round 3 |
-| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | `make eco-check-vt` |
-| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | sign-off of round 3 |
-| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | sign-off of round 3 |
+| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL (this commit) | from |
+|---|---|---|---|---|---|
+| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised; layout running | synthesis (7444575), `make check-vt` on p10 |
+| `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | 48 | 48 | specification, Sizes |
+| throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | 8 cycles | 8 cycles | bench `workload`, sign-off of p10 |
+| forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | 18 gap-free, 20 with gaps | 18 gap-free, 19 with gaps | bench `workload`, sign-off of p10 |
+| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | not measured yet | sign-off of p10 |
+| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | not measured yet | sign-off of p10 |
+| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | not measured yet | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
+| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | not measured yet | sign-off of p10 |
+| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | not measured yet | `make check-vt` on p10 |
+| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist (floorplan stage) | floorplan check on p10 |
+| outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | unchanged (frozen check) | unchanged | sign-off goal `die_area_um2`, floorplan check |
+| bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | 16 of 16 bench runs on RTL; netlists not simulated yet | sign-off of p10 |
+| coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | 100% lines (702) and 100% branches (339) | sign-off of p10 |
+| mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | sign-off of p10 |
+| equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | not measured yet | sign-off of p10 |
+| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | not measured yet | sign-off of p10 |
+| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | not measured yet | sign-off of p10 |
+| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | not measured yet | sign-off of p10 |
+| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | not measured yet | stitch stage, `make scan-shift` on p10 |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | not measured yet | `scripts/check_eco_round.tcl`, PASS on each round |
+| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
+| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | not measured yet | `make eco-check-vt` |
+| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
 
 ## What release 1.1 changes against release 1.0
 

@@ -90,9 +90,45 @@ set_wire_rc -clock -layer M5
 
 # slvt swaps first: the two flavours share every pin shape, so the routing stands as it is. RVT serves only
 # the hold swaps below.
+# repair_timing's own threshold swap stops with a segmentation fault in the global router's callback on this
+# routed database (p11), so the lvt cells on the worst path of each failing endpoint are swapped here by
+# replace_cell, pass by pass. Registers, latches and clock gates keep their flavour, because a clock pin's
+# capacitance moves the mean clock arrival that the port budgets refer to, and so do cells on a clock net.
 lappend dont_use_cells *_ASAP7_75t_R
 set_dont_use $dont_use_cells
-repair_timing -setup -sequence vt_swap
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set slvt_swaps 0
+for {set pass 1} {$pass <= 10 && [sta::worst_slack -max] < 0} {incr pass} {
+  # the paths are read out before any swap, since a swap invalidates them
+  set faster {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set master [get_name [$inst cell]]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|HB)} $master] || ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL slvt]} continue
+      if {[on_clock_net [sta::sta_to_db_inst $inst]]} continue
+      dict set faster $name $slvt
+    }
+  }
+  if {![dict size $faster]} break
+  dict for {name slvt} $faster {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$slvt] 0]
+  }
+  incr slvt_swaps [dict size $faster]
+  puts [format "slvt pass %d: %d cells swapped, worst setup slack %.2f ps" $pass [dict size $faster] \
+    [sta::worst_slack -max]]
+}
 
 # what the swaps leave goes to sizing and buffering with lvt first, then slvt; no margins, because any change
 # here sends the database back through a detailed route whose first pass covers the whole die (40 GB at 4

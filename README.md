@@ -2,9 +2,9 @@
 
 `dapitan_frm` is a flat ASAP7 block that re-frames a PCIe 6 / CXL 256-byte flit link inside a four-port x4 long-reach cable retimer, one instance per port. It terminates the data link layer on the host hop (west edge) and on the cable hop (east edge), each with its own sequence space, ack/NAK and replay, so the cable's round trip never reaches the host's replay timer. Each direction has a receiver with a CRC-64 check, a 32-flit holding buffer (8 x fakeram7_128x64), a transmitter that rewrites the DLP bytes and updates the CRC incrementally, and a 64-flit replay buffer (4 x fakeram_256x128). Configuration and counters are reached over AHB-Lite on the fabric clock. The base revision closes at 925 ps, and an ECO revision at 890 ps follows by timing ECO on the base's routed database.
 
-![floorplan of the base with spare cells](runs/floorplan_spares.png)
+![floorplan of run p11, the base with spare cells from the repaired RTL](runs/floorplan_p11.png)
 
-The picture is drawn from the base's final DEF with spare cells (runs/spares_stage.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
+The picture is drawn from run p11's final DEF (runs/p11_repaired_rtl.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
 The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). Both revisions are being laid out again from this RTL (Open), so the layout figures of the table below come from the RTL before the repairs.
 

@@ -117,6 +117,6 @@ The test command, as CI runs it, is:
 
 It runs `make ci`: the reference-model check, a four-state Icarus simulation in which no control output is unknown after reset (`make reset-check`), `signoff` on lock, design, bench, coverage and mutants, the flow from synthesis through the place stage, and then side by side the flow's checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies), the floorplan and scan targets, and `signoff --early` on the placed database.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the hand-off views of both beside the two whole `signoff` runs (into build/signoff/full and build/signoff/eco), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`, `make spares` (the spare cells, between `eco` and `finish`), `make base-without-spares` (release 1.0's base, the start of the base's frozen check), `make check-spares` and `make spare-cases` (the spare check and its failing cases), and `make trial` with `make trial-layout`, `trial-gds` and `trial-signoff` (the metal-only trial, eco/trial.mk, which `make signoff` does not build). The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv.
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the whole `signoff` run of the base (build/signoff/full), of every ECO round before the last on its own finished database and GDS (build/signoff/eco_roundN, named `dapitan_frm-eco-roundN`) and of the ECO revision, which is the last round (build/signoff/eco), at most two at a time beside the rounds, then the hand-off views of both and the rounds' record (`make eco-round-records`, runs/eco_round_records.rst, from each round's check, log and sign-off report), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`, `make spares` (the spare cells, between `eco` and `finish`), `make base-without-spares` (the eco stage's database filled without spares, the start of the base's frozen check), `make check-spares` and `make spare-cases` (the spare check and its failing cases), and `make trial` with `make trial-layout`, `trial-gds` and `trial-signoff` (the metal-only trial, eco/trial.mk, which `make signoff` does not build; it last ran at commit 0a9bdaf, on the ECO revision of the RTL before the repairs, and has not run on the repaired RTL). The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log. `make signoff SIGNOFF_FLAGS=--record` also writes every run's figures to runs/signoff.csv. `make eco-record-cases` shows the rounds' record reading two small cases and refusing seven broken ones.
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep flow results between checkouts. A stage reruns when the content of its inputs changes.

@@ -130,6 +130,22 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0
      - held route: 0 router markers; only the rounds' 24 nets differ from the base
      - not read
+   * - p11, the repaired RTL (f719e14) with the layout scripts of this commit
+     - every stage to GDS with the spares; the whole sign-off run: SIGNOFF FAIL on clock slew at TT alone (75.4 ps against 60 ps on 10 pins)
+     - +11.6 at SS, 925 ps (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC clean on 120 of 600 windows
+     - 14,059 (sign-off)
+   * - ECO round 1 on p11
+     - 134 cells to SLVT, round check PASS; round 2 and the round sign-offs were running when this was written
+     - +0.45 at SS, 890 ps (the round's own, from -21.34)
+     - 0 (from -175.4)
+     - +4.41 at FF (the round's own)
+     - not routed (swaps only)
+     - not read
+     - not read
 
 The pages:
 
@@ -157,6 +173,8 @@ The pages:
 * eco_round1_p09_trial.rst: a trial of the first ECO round (threshold swaps) at 890 ps on a copy of p09, before the base was signed off.
 * eco_budget_p10.rst: the signed-off base p10 timed at 890 ps, the slack histogram, the failing paths by unit and the plan of rounds; it supersedes the budget and the round-1 trial on p09.
 * release_1.0.rst: ``make signoff`` from a clean checkout, its times, the byte-for-byte comparison with the signed-off databases, the check of every README figure, and the ``--release`` runs of both configurations.
+* p11_repaired_rtl.rst: the base laid out again from the repaired RTL, the repair stage's crash in ``repair_timing`` and its scripted SLVT swaps, the run time of each stage, and p11's sign-off.
+* floorplan_p11.png: the floorplan picture of p11, drawn from its final DEF.
 * eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps; round 3: 4 cells touched, +4.65 ps at 890 ps), the ECO revision's sign-off, and what has not run.
 * eco_held_route.rst: the held ECO route tried on release 1.0's round 3 edit, its time and memory against the whole-die route, the nets that each changed, and the check of its new wires against the held wiring that sign-off's routing misses led to.
 * spare_distance.rst: the 45 um spare distance and the timing of a spare at that distance on a path at the median slack.

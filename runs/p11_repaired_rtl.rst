@@ -130,5 +130,56 @@ Wall time and peak memory of each stage from the STAGE.time files, at 12 threads
 Sign-off
 --------
 
-The whole sign-off run of the base on p11 (``make signoff-base SIGNOFF_FLAGS=--record``) was running when this
-record was written, and the ECO rounds on p11's final database with it.
+``make signoff-base SIGNOFF_FLAGS=--record JOBS=6`` ran the whole sign-off of the base on p11 in 39 minutes,
+beside ECO round 1, and wrote its figures to runs/signoff.csv. It ends in SIGNOFF FAIL on one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1646 s
+           fail slew/func/TT: 75.442 ps (at most 60), u_h2c_tx.replay_write_data[382]_reg/CLK; 10 of 12525 pins over
+           fail slew/shift/TT: 75.442 ps (at most 60), u_h2c_tx.replay_write_data[382]_reg/CLK; 10 of 12525 pins over
+   SIGNOFF FAIL dapitan_frm (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst pin hangs on ``clknet_leaf_542_core_clk_root_regs``, a leaf of 13 sinks within 14 by 11 um at the
+north edge of the core, driven by a BUFx8. Neither a spare flop nor the ECO stage's edits touch that net. Its
+cause is not traced yet, and the miss stands in signoff/pending. Every other check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p10 (release 1.0)
+     - p11
+   * - setup WNS in ``func`` at SS, TT, FF (ps), TNS 0
+     - +15.6, +124.7, +174.1
+     - +11.59, +143.71, +207.77
+   * - hold WNS at SS, TT, FF (ps), both modes
+     - +7.9, +7.4, +3.3
+     - +5.71, +7.81, +4.41
+   * - static IR drop, VDD and VSS
+     - 1.62%, 1.76%
+     - 1.62% (11.3 mV), 1.76% (12.3 mV)
+   * - port-register skew in sign-off, SS
+     - 32.1 ps
+     - 39.6 ps
+   * - power on the workload, TT
+     - 185.2 mW
+     - 185.5 mW
+   * - placed cells, registers
+     - 97,711, 12,434
+     - 97,932 with 1,008 spares, 12,429
+   * - sign-off's utilisation
+     - 51.98% placed
+     - 54.87% with the spares
+   * - routing, DRC, LVS
+     - clean
+     - 0 violations in 98,461 signal nets; DRC clean on 120 of 600 windows (101,927 markers in 17 rules not judged); LVS clean
+   * - equivalence, RTL comparison
+     - pass
+     - 12,429 registers equal to synthesis; 12,242 of 12,436 next states proved against the RTL, the rest by 64 random runs of 20,000 cycles with no difference
+   * - frozen check against the base without spares
+     - (not in release 1.0)
+     - 0 changes outside the spares
+
+Not run on p11 yet: the own checks (floorplan and scan targets on the placed database excepted), the
+hand-off views, and a ``--release`` run.

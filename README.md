@@ -6,42 +6,42 @@
 
 The picture is drawn from run p11's final DEF (runs/p11_repaired_rtl.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). Both revisions are being laid out again from this RTL (Open), so the layout figures of the table below come from the RTL before the repairs.
+The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). The base has been laid out again from this RTL as run p11 and passes every sign-off check but one, clock slew at TT on 10 clock pins (75.4 ps against 60 ps). The ECO revision of this RTL is not finished: round 1 closed 890 ps on its own estimates, and round 2's held route was still working when this commit was made (Open).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1, which adds spare cells to both revisions and replaces the ECO route (below), is deferred behind the repairs; its spares stage and held route stay in the flow. Its base with spares was signed off at commit d4df88a (SIGNOFF PASS with `--release`, runs/release_1.1.rst) and its ECO revision with spares never was. The table gives release 1.0's signed-off figures and that base with spares beside them.
 
 ## Targets and results
 
-Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from sign-off's function checks at commit 2370e60 (`make function`: bench, coverage and mutants) and from the synthesis and floorplan stages of run p11, the layout of that RTL, which is still running.
+Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p11, the base laid out again from it by `make gds` with this commit's layout scripts (runs/p11_repaired_rtl.rst), and from its whole `signoff` run (`make signoff-base SIGNOFF_FLAGS=--record`, recorded in runs/signoff.csv), which ends in SIGNOFF FAIL on clock slew alone (Open). Its ECO figures are round 1's own on p11 (eco/round1.tcl's log and `scripts/check_eco_round.tcl`); rounds 2 and 3 had not finished.
 
-| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL (this commit) | from |
+| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p11 (this commit) | from |
 |---|---|---|---|---|---|
-| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised; layout running | synthesis (7444575), `make check-vt` on p10 |
+| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised; 97,932 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
 | `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | 48 | 48 | specification, Sizes |
 | throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | 8 cycles | 8 cycles | bench `workload`, sign-off of p10 |
 | forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | 18 gap-free, 20 with gaps | 18 gap-free, 19 with gaps | bench `workload`, sign-off of p10 |
-| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | not measured yet | sign-off of p10 |
-| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | not measured yet | sign-off of p10 |
-| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | not measured yet | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
-| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | not measured yet | sign-off of p10 |
-| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | not measured yet | `make check-vt` on p10 |
-| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist (floorplan stage) | floorplan check on p10 |
+| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | +11.59 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.replay_write_data[411]_reg`), TNS 0; +143.7 ps at TT, +207.8 ps at FF; `shift` passes | sign-off of p10 |
+| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | +5.7 ps at SS, +7.8 ps at TT, +4.4 ps at FF, in both modes | sign-off of p10 |
+| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | own check not run; sign-off's port skew 39.6 ps at SS | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
+| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | sign-off of p10 |
+| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | own check not run; 358 of 97,932 (0.37%), read by ECO round 1 on the base | `make check-vt` on p10 |
+| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist; 54.46% placed with the spares | floorplan check on p10 |
 | outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | unchanged (frozen check) | unchanged | sign-off goal `die_area_um2`, floorplan check |
-| bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | 16 of 16 bench runs on RTL; netlists not simulated yet | sign-off of p10 |
+| bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | sign-off of p10 |
 | coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | 100% lines (702) and 100% branches (339) | sign-off of p10 |
 | mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | sign-off of p10 |
-| equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | not measured yet | sign-off of p10 |
-| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | not measured yet | sign-off of p10 |
-| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | not measured yet | sign-off of p10 |
-| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | not measured yet | sign-off of p10 |
-| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | not measured yet | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
-| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
-| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | not measured yet | `scripts/check_eco_round.tcl`, PASS on each round |
-| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
-| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | not measured yet | `make eco-check-vt` |
-| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
-| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | not measured yet | sign-off of round 3 |
+| equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | 12,429 registers equal to synthesis; 12,242 of 12,436 proved against the RTL, the rest by random runs, no difference | sign-off of p10 |
+| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | no data pin over, worst slew 295.8 ps; clock slew 75.4 ps at TT on 10 pins against 60 ps (Open) | sign-off of p10 |
+| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (101,927 markers in 17 rules not judged); LVS clean; 0 in 98,461 nets | sign-off of p10 |
+| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | 185.5 mW | sign-off of p10 |
+| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | 15 x 823 or 824 and 1 x 74 flops; shift not simulated yet | stitch stage, `make scan-shift` on p10 |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | round 1: +0.45 ps on its own estimates (-21.34 ps on the base); rounds 2 and 3 not finished | sign-off of round 3 |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | round 1: 134 swapped to SLVT (of at most 2,938), nothing moved, check PASS | `scripts/check_eco_round.tcl`, PASS on each round |
+| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
+| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | 0.50% after round 1 (492 of 97,932) | `make eco-check-vt` |
+| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | not finished (Open) | sign-off of round 3 |
 
 ## What release 1.1 changes against release 1.0
 
@@ -90,7 +90,9 @@ Closed:
 
 Open:
 
-* The layout of the repaired RTL: both revisions, their whole sign-off runs (each ECO round's included), own checks and views have not run on it yet. Until they have, the layout rows of the table describe the RTL before the repairs.
+* The base of the repaired RTL (run p11) fails sign-off on clock slew: 75.4 ps against 60 ps at TT on 10 of 12,525 clock pins, the worst on the 13-sink leaf `clknet_leaf_542_core_clk_root_regs` at the north edge, which neither the spares nor the ECO stage touch (signoff/pending). The cause is not traced. Its own checks, views and `--release` run have not run.
+* The ECO revision of the repaired RTL is not built. Round 1 on p11 swapped 134 cells to SLVT and took setup at 890 ps from -21.34 to +0.45 ps on its own estimates (check PASS). Round 2 leaves 40 nets for the held route, whose markers on those nets went 32, 7 and 4 over its first three passes. No round has finished its sign-off run, and runs/eco_round_records.rst does not exist yet.
+* The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst). The fault of the tool is not reported further here.
 * Release 1.1 is not complete. The ECO revision with spares is not rebuilt: round 2 leaves 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried so far settles there. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.

@@ -43,7 +43,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 | ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
 | ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | not finished (Open) | sign-off of round 3 |
 
-## What release 1.1 changes against release 1.0
+## Spare cells and the held route (release 1.1, deferred)
 
 * Spare cells in both revisions: 1,008 LVT cells in 48 clusters on a 6 by 8 lattice over the core (96 each of INVx2, BUFx4, NAND2x1, NOR2x1, XOR2x1 and SDFHx1; 48 each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XNOR2x1, AO22x1 with its INVx1 select inverter, TIEHIx1 and TIELOx1), put into the routed base by the `spares` stage (flow/spares.tcl) with no existing cell moved. Their inputs are tied through each cluster's TIELO, their outputs are open, the 96 spare flops are clocked from the nearest ungated `core_clk` leaf and are on no scan chain, and every spare is dont_touch through the ECO rounds. The plan, the 45 um distance and its timing are in the specification (Spare cells) and runs/spare_distance.rst; the stage's record is runs/spares_stage.rst.
 * The ECO route: the whole-die detailed route of flow/eco_route.tcl is replaced by the held route, which routes only an edit's nets in a session of its own with every other net held as special wiring, splices the new wires back, checks them against the held wiring with the router's checker (flow/held_check.tcl), and routes again where a marker touches them (runs/eco_held_route.rst). It is used by the post-route `eco` stage, the `spares` stage and every ECO round.
@@ -54,7 +54,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 
 ## Status
 
-Release 1.1 is under way at this commit. It adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change. What has run:
+At this commit the RTL carries the six repairs above, the base is laid out again from it (run p11) and signed off but for clock slew, and the ECO revision is being rebuilt (Open). Release 1.1, which adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change, is deferred behind the repairs; its parts stay in the flow. What ran for it, on the RTL before the repairs:
 
 * The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker, in 20 um tiles (5.5 GB where one large box took 26.5 GB), and works round each marker in further passes (see Open).
 * The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). The base with spares is signed off: rebuilt from a clean checkout of commit d4df88a with an empty build folder, its `signoff run --release` ends in SIGNOFF PASS (30 checks passed, lock and the frozen check against release 1.0's base among them, none open), its `--record` run is in runs/signoff.csv, and its own checks pass, the spare check and its failing cases included (runs/release_1.1.rst). Its first sign-off, with a held route that did not yet check its wires, had failed on routing (23 markers) and DRC (7) beside the spares.
@@ -92,7 +92,7 @@ Open:
 
 * The base of the repaired RTL (run p11) fails sign-off on clock slew: 75.4 ps against 60 ps at TT on 10 of 12,525 clock pins, the worst on the 13-sink leaf `clknet_leaf_542_core_clk_root_regs` at the north edge, which neither the spares nor the ECO stage touch (signoff/pending). The cause is not traced. Its own checks, views and `--release` run have not run.
 * The ECO revision of the repaired RTL is not built. Round 1 on p11 swapped 134 cells to SLVT and took setup at 890 ps from -21.34 to +0.45 ps on its own estimates (check PASS). Round 2 leaves 40 nets for the held route, whose markers on those nets went 32, 7 and 4 over its first three passes. No round has finished its sign-off run, and runs/eco_round_records.rst does not exist yet.
-* The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst). The fault of the tool is not reported further here.
+* The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
 * Release 1.1 is not complete. The ECO revision with spares is not rebuilt: round 2 leaves 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried so far settles there. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.

@@ -140,9 +140,20 @@ beside ECO round 1, and wrote its figures to runs/signoff.csv. It ends in SIGNOF
            fail slew/shift/TT: 75.442 ps (at most 60), u_h2c_tx.replay_write_data[382]_reg/CLK; 10 of 12525 pins over
    SIGNOFF FAIL dapitan_frm (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
 
-The worst pin hangs on ``clknet_leaf_542_core_clk_root_regs``, a leaf of 13 sinks within 14 by 11 um at the
-north edge of the core, driven by a BUFx8. Neither a spare flop nor the ECO stage's edits touch that net. Its
-cause is not traced yet, and the miss stands in signoff/pending. Every other check passes:
+The worst pin hangs on ``clknet_leaf_542_core_clk_root_regs``, a leaf driven by a BUFx8 at the north edge of
+the core with 10 flops around it. The clock tree stage joins each SRAM clock pin to the nearest leaf of the
+register tree after the tree is built, and it gave this leaf the clock pins of two SRAMs, 13.0 and 19.4 um
+from its driver:
+
+.. code-block:: text
+
+   sram clock u_h2c_replay.u_ram_2.u_macro on clknet_leaf_542_core_clk_root_regs, 13.0 um
+   sram clock u_h2c_replay.u_ram_3.u_macro on clknet_leaf_542_core_clk_root_regs, 19.4 um
+
+Every other SRAM has a leaf of its own within 3.7 to 7.6 um. The two macro pins and their wires load the
+leaf past the limit at its flops. Neither a spare flop nor the ECO stage's edits touch that net. The fix is
+to give a leaf at most one SRAM pin, which changes the clock tree stage and so every stage after it; it has
+not run, and the miss stands in signoff/pending. Every other check passes:
 
 .. list-table::
    :header-rows: 1

@@ -151,9 +151,11 @@ from its driver:
    sram clock u_h2c_replay.u_ram_3.u_macro on clknet_leaf_542_core_clk_root_regs, 19.4 um
 
 Every other SRAM has a leaf of its own within 3.7 to 7.6 um. The two macro pins and their wires load the
-leaf past the limit at its flops. Neither a spare flop nor the ECO stage's edits touch that net. The fix is
-to give a leaf at most one SRAM pin, which changes the clock tree stage and so every stage after it; it has
-not run, and the miss stands in signoff/pending. Every other check passes:
+leaf past the limit at its flops. Neither a spare flop nor the ECO stage's edits touch that net. A trial of the clock tree stage alone on p11's stitched database, at 3 threads,
+kept each SRAM pin off a leaf that already had one. The tree came out with the same leaves, ``u_ram_2``
+stayed on leaf 542 at 13.0 um, and ``u_ram_3`` went to leaf 543 at 23.7 um. The slew of either leaf was not
+measured, so the stage is unchanged, and the fix (that rule, or a leaf buffer of the SRAM's own) is still to
+be chosen. The miss stands in signoff/pending. Every other check passes:
 
 .. list-table::
    :header-rows: 1

@@ -90,7 +90,7 @@ Closed:
 
 Open:
 
-* The base of the repaired RTL (run p11) fails sign-off on clock slew: 75.4 ps against 60 ps at TT on 10 of 12,525 clock pins, the worst on the leaf `clknet_leaf_542_core_clk_root_regs` at the north edge, to which the clock tree stage joined the clock pins of two SRAMs (`u_h2c_replay.u_ram_2` and `u_ram_3`, 13.0 and 19.4 um from its driver) beside 10 flops, where every other SRAM has a leaf of its own (signoff/pending). The fix, a leaf for each SRAM pin, changes the clock tree stage and every stage after it, and has not run. Its own checks, views and `--release` run have not run.
+* The base of the repaired RTL (run p11) fails sign-off on clock slew: 75.4 ps against 60 ps at TT on 10 of 12,525 clock pins, the worst on the leaf `clknet_leaf_542_core_clk_root_regs` at the north edge, to which the clock tree stage joined the clock pins of two SRAMs (`u_h2c_replay.u_ram_2` and `u_ram_3`, 13.0 and 19.4 um from its driver) beside 10 flops, where every other SRAM has a leaf of its own (signoff/pending). A trial of the clock tree stage alone on p11's stitched database, with each SRAM pin kept off a leaf that already has one, put `u_ram_3` on the next leaf 23.7 um away and left `u_ram_2` 13.0 um from its leaf; its slew was not measured, so the stage is unchanged at this commit and the fix is still to be chosen (a leaf buffer of the SRAM's own is the other candidate). Its own checks, views and `--release` run have not run.
 * The ECO revision of the repaired RTL is not built. Round 1 on p11 swapped 134 cells to SLVT and took setup at 890 ps from -21.34 to +0.45 ps on its own estimates (check PASS). Round 2 leaves 40 nets for the held route, whose markers on those nets went 32, 7 and 4 over its first three passes. No round has finished its sign-off run, and runs/eco_round_records.rst does not exist yet.
 * The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
 * Release 1.1 is not complete. The ECO revision with spares is not rebuilt: round 2 leaves 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried so far settles there. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.

@@ -138,8 +138,8 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0
      - 0 router markers; DRC clean on 120 of 600 windows
      - 14,059 (sign-off)
-   * - ECO round 1 on p11
-     - 134 cells to SLVT, round check PASS; round 2 and the round sign-offs were running when this was written
+   * - ECO rounds 1 and 2 on p11
+     - round 1: 134 cells to SLVT; round 2: 20 cells touched, 40 nets through the held route in five passes, -2.46 ps after its route; both round checks PASS; round 3 and the round sign-offs were running when this was written
      - +0.45 at SS, 890 ps (the round's own, from -21.34)
      - 0 (from -175.4)
      - +4.41 at FF (the round's own)

@@ -93,7 +93,7 @@ Open:
 * The base of the repaired RTL (run p11) fails sign-off on clock slew: 75.4 ps against 60 ps at TT on 10 of 12,525 clock pins, the worst on the leaf `clknet_leaf_542_core_clk_root_regs` at the north edge, to which the clock tree stage joined the clock pins of two SRAMs (`u_h2c_replay.u_ram_2` and `u_ram_3`, 13.0 and 19.4 um from its driver) beside 10 flops, where every other SRAM has a leaf of its own (signoff/pending). A trial of the clock tree stage alone on p11's stitched database, with each SRAM pin kept off a leaf that already has one, put `u_ram_3` on the next leaf 23.7 um away and left `u_ram_2` 13.0 um from its leaf; its slew was not measured, so the stage is unchanged at this commit and the fix is still to be chosen (a leaf buffer of the SRAM's own is the other candidate). Its own checks, views and `--release` run have not run.
 * The ECO revision of the repaired RTL is not built. Round 1 on p11 swapped 134 cells to SLVT and took setup at 890 ps from -21.34 to +0.45 ps on its own estimates (check PASS). Round 2 resized 8 cells, added 3 and rewired 9 (20 touched, check PASS) and left 40 nets for the held route, whose markers on those nets went 32, 7, 4, 2 and 0 over five passes (3.5 to 4 minutes a pass, 10.1 GB at most); after its route it read -2.46 ps at one endpoint. Round 3 was running when this commit was made. No round has finished its sign-off run, and runs/eco_round_records.rst does not exist yet.
 * The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
-* Release 1.1 is not complete. The ECO revision with spares is not rebuilt: round 2 leaves 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried so far settles there. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
+* Release 1.1 is deferred and not complete. On the RTL before the repairs its ECO revision with spares was never rebuilt: round 2 left 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried settled there. On p11, round 2's 40 nets settled in five passes with the held route of this commit. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.
 * `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS at commit d4df88a, against 92 in release 1.0, mostly because the spares stage adds 53 minutes and the detailed route took 45 minutes against 38 (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.

@@ -35,3 +35,21 @@ dapitan_frm-eco,setup_slack_ns,0.004144
 dapitan_frm-eco,synth_cells,88962
 dapitan_frm-eco,timed_endpoints,55468
 dapitan_frm-eco,wire_length_um,913620
+dapitan_frm-eco-round1,bench_ahb_wait_cycles_max,7
+dapitan_frm-eco-round1,bench_flit_interval_cycles,8
+dapitan_frm-eco-round1,bench_forward_latency_cycles,18
+dapitan_frm-eco-round1,bench_forward_latency_gaps_cycles,19
+dapitan_frm-eco-round1,bench_forward_latency_gaps_net_cycles,18
+dapitan_frm-eco-round1,cell_area_um2,14059.1
+dapitan_frm-eco-round1,core_area_um2,57055
+dapitan_frm-eco-round1,die_area_um2,57582.8
+dapitan_frm-eco-round1,excepted_endpoints,3468
+dapitan_frm-eco-round1,exceptions,20
+dapitan_frm-eco-round1,hold_slack_ns,0.004407
+dapitan_frm-eco-round1,max_delays_ns,10.89
+dapitan_frm-eco-round1,period_ns,0.89
+dapitan_frm-eco-round1,power_mw,190.652
+dapitan_frm-eco-round1,setup_slack_ns,0.000448
+dapitan_frm-eco-round1,synth_cells,88251
+dapitan_frm-eco-round1,timed_endpoints,55448
+dapitan_frm-eco-round1,wire_length_um,918813

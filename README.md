@@ -35,7 +35,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 | DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (101,927 markers in 17 rules not judged); LVS clean; 0 in 98,461 nets | sign-off of p10 |
 | power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | 185.5 mW | sign-off of p10 |
 | scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | 15 x 823 or 824 and 1 x 74 flops; shift not simulated yet | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | round 1: +0.45 ps on its own figures (-21.34 ps on the base); round 2: -2.46 ps after its route; round 3 not finished | sign-off of round 3 |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | round 1: +0.45 ps at SS in its own sign-off run (-21.34 ps on the base, rounds' own); round 2: -2.46 ps after its route; round 3 not finished | sign-off of round 3 |
 | ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
 | ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | round 1: 134 swapped to SLVT; round 2: 8 resized, 3 added, 9 rewired, largest move 0.54 um (of at most 2,938 and 5 um); check PASS on both | `scripts/check_eco_round.tcl`, PASS on each round |
 | ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
@@ -91,7 +91,7 @@ Closed:
 Open:
 
 * The base of the repaired RTL (run p11) fails sign-off on clock slew: 75.4 ps against 60 ps at TT on 10 of 12,525 clock pins, the worst on the leaf `clknet_leaf_542_core_clk_root_regs` at the north edge, to which the clock tree stage joined the clock pins of two SRAMs (`u_h2c_replay.u_ram_2` and `u_ram_3`, 13.0 and 19.4 um from its driver) beside 10 flops, where every other SRAM has a leaf of its own (signoff/pending). A trial of the clock tree stage alone on p11's stitched database, with each SRAM pin kept off a leaf that already has one, put `u_ram_3` on the next leaf 23.7 um away and left `u_ram_2` 13.0 um from its leaf; its slew was not measured, so the stage is unchanged at this commit and the fix is still to be chosen (a leaf buffer of the SRAM's own is the other candidate). Its own checks, views and `--release` run have not run.
-* The ECO revision of the repaired RTL is not built. Round 1 on p11 swapped 134 cells to SLVT and took setup at 890 ps from -21.34 to +0.45 ps on its own estimates (check PASS). Round 2 resized 8 cells, added 3 and rewired 9 (20 touched, check PASS) and left 40 nets for the held route, whose markers on those nets went 32, 7, 4, 2 and 0 over five passes (3.5 to 4 minutes a pass, 10.1 GB at most); after its route it read -2.46 ps at one endpoint. Round 3 was running when this commit was made. No round has finished its sign-off run, and runs/eco_round_records.rst does not exist yet.
+* The ECO revision of the repaired RTL is not built. Round 1 on p11 swapped 134 cells to SLVT and took setup at 890 ps from -21.34 to +0.45 ps on its own estimates (check PASS). Round 2 resized 8 cells, added 3 and rewired 9 (20 touched, check PASS) and left 40 nets for the held route, whose markers on those nets went 32, 7, 4, 2 and 0 over five passes (3.5 to 4 minutes a pass, 10.1 GB at most); after its route it read -2.46 ps at one endpoint. Round 3 was running when this commit was made. Round 1's whole sign-off run (`make eco-signoff-round1`, recorded in runs/signoff.csv as `dapitan_frm-eco-round1`) ends in SIGNOFF FAIL on the base's clock slew alone: at 890 ps it reads setup +0.45 ps at SS, +126.2 at TT and +186.8 at FF, hold +5.71, +7.81 and +4.41 ps, IR 1.80%, 190.7 mW, and equivalence, the RTL comparison and the frozen check pass. No later round has been signed off, and runs/eco_round_records.rst does not exist yet.
 * The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
 * Release 1.1 is deferred and not complete. On the RTL before the repairs its ECO revision with spares was never rebuilt: round 2 left 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried settled there. On p11, round 2's 40 nets settled in five passes with the held route of this commit. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.

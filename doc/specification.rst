@@ -472,6 +472,8 @@ The core holds (12,654.4 + 17,014.3) / 57,055.0 = 52.0%, and the die is 1.499 ti
 
 The two macro rows sit against the north (h2c) and south (c2h) edges, and the south row is the north row turned by 180 degrees. Each replay buffer sits next to its transmitter and each holding buffer next to its receiver, so the 512-bit read bus of each direction stays in its own half of the centre band. The macros keep R0 and MY only, because their pins lie on one vertical edge on M4, and each pair faces a shared channel of about 14 um that holds its interface registers and hold buffers. The four 128x64 macros of a stack stand 0.096 um apart, because the lowest pin of a 128x64 lies 0.048 um above its edge, and wide metal needs 0.072 um from the M4 obstruction of the macro below. The host hop and cable hop logic sit at their edges on the centre line.
 
+The clock tree of each clock starts from a root buffer at the die centre, so both port edges lie the same distance from it. The SRAM clock pins are off the tree while it is built, since the tree builder would give the macros a tree of their own. Each SRAM then gets a leaf buffer of its own (BUFx4) beside its clock pin, fed from the net that feeds the nearest register leaf, so that it arrives with that leaf's registers and no register leaf carries a macro pin of 25 fF.
+
 Lane pins take the parts of the west and east edges that no macro row covers, ``host_rx_`` and ``cable_tx_`` in the h2c half and ``host_tx_`` and ``cable_rx_`` in the c2h half. Pins use M4 and M6 on the west and east edges and M5 on the north and south edges.
 
 Signals route on M2 to M7. A third of the M7 tracks are left to the retimer's lane buses as vertical M7 routing blockages, 4 um wide every 12 um, across the whole block. In the exported LEF those stripes are left open, and the rest of M7 over the block is an obstruction, so the chip router uses exactly the reserved tracks and cannot short to the block's own M7 wires.

@@ -77,7 +77,11 @@ foreach clock {core_clk fab_clk} {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# each SRAM clock pin joins the nearest leaf of the register tree
+# each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from the net that feeds the
+# nearest leaf of the register tree, so that it arrives with that leaf's registers
+# A macro pin joined straight to a register leaf loads that leaf with its pin and its wire: in p11 two SRAM
+# pins on one BUFx8 leaf, 13.0 and 19.4 um from it, took the slew at the leaf's flops to 75.4 ps at TT
+# against the limit of 60 ps.
 proc leaf_nets {block} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -99,6 +103,9 @@ set leaves [leaf_nets $block]
 if {![llength $leaves]} {
   error "no leaf of the register tree found"
 }
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_index 0
 foreach pin $sram_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -113,9 +120,26 @@ foreach pin $sram_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "sram clock %s on %s, %.1f um" [[$pin getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set parent [[[$best getFirstOutput] getInst] findITerm A]
+  set parent_net [$parent getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
+  set net [odb::dbNet_create $block sram_clock_net_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # the buffer goes beside the pin, outside the halo, on the side of the macro where the pin lies
+  set macro_box [[$pin getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - round(($macro_halo + 1.0) * $dbu) - [$sram_buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + round(($macro_halo + 1.0) * $dbu)}]
+  }
+  $buffer setLocation $buffer_x [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clock %s on sram_clock_buffer_%d from %s (leaf %s, %.1f um)" [[$pin getInst] getName] \
+    $sram_index [$parent_net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr sram_index
 }
 detailed_placement
 
@@ -196,7 +220,9 @@ foreach clock {core_clk fab_clk} {
 }
 foreach pin $sram_pins {
   set inst_name [[$pin getInst] getName]
-  puts [format "sram clock %s at %.1f ps" $inst_name [get_property [get_pins $inst_name/clk] arrival_max_rise]]
+  set clock_pin [get_pins $inst_name/clk]
+  puts [format "sram clock %s at %.1f ps, slew %.1f ps" $inst_name [get_property $clock_pin arrival_max_rise] \
+    [get_property $clock_pin slew_max_rise]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -25,11 +25,12 @@
 # keepout, so that the router, which holds a new wire to the minimum spacing from an obstruction, keeps it as
 # far from the held corner or line end as the rule asks. A keepout is the widest of the layer's corner
 # spacing, end-to-end spacing and end-of-line keepout in the kit's technology LEF, less its minimum spacing,
-# plus 1 nm: M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker with the routed net as its only source
-# becomes such an obstruction itself.
+# plus 1 nm: M1 (its end-of-line keepout), M2 and M3 0.031 - 0.018, M4 and M5 0.048 - 0.024. A marker with the
+# routed net as its only source becomes such an obstruction itself. M1 carries no routing but the router's pin
+# access, where a spare flop's clock leaf met a spacing marker in p12's spares stage.
 # The check covers each routed net's shapes grown by held_check_margin (um), wider than any of those rules, in
 # tiles of held_check_tile (um).
-set held_keepout {M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
+set held_keepout {M1 0.014 M2 0.014 M3 0.014 M4 0.025 M5 0.025 M6 0.033 M7 0.033}
 set held_passes 8
 set held_window 0.1
 set held_check_tile 20

@@ -110,7 +110,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - E2
      - A spare flop with its clock pin tied is an unclocked register, which sign-off's constraint check fails. Putting the spare flops on the tree would mean building the frozen base's clock tree again, and ECO round 2 clears dont_touch on every cell with a pin on a clock net.
      - high
-     - Spares go into free sites of the routed base, by a stage that moves no cell. The spare flops join the nearest ungated ``core_clk`` leaf in the same stage, and those leaves are routed with the held ECO route. The base is timed again, and its mean port-register arrival and its hold at FF are compared with release 1.0's. Spares keep dont_touch through every round.
+     - Spares go into free sites of the routed base, by a stage that moves no cell. The two spare flops of each cluster join the ungated ``core_clk`` leaf nearest to the cluster's first flop in the same stage, and those leaves are routed with the held ECO route. The base is timed again, and its mean port-register arrival and its hold at FF are compared with release 1.0's. Spares keep dont_touch through every round.
      - whole sign-off of both revisions with spares, and the base's frozen check against release 1.0's database
    * - E3
      - Equivalence of a metal-only change against a fresh synthesis of the patched RTL compares unrelated structures, the CRC-64 XOR trees among them, where an undecided point fails.

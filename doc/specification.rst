@@ -741,7 +741,7 @@ Connections
 
 Every input of a spare, the flops' D, SI and SE included, is on its cluster's tie net ``spare_<column>_<row>_tie_low``, which the cluster's TIELO drives. No spare input goes straight to a rail. The TIEHI's output is left open, since it is the constant-one spare, and so is every other spare output.
 
-Each spare flop's CLK joins the nearest ungated ``core_clk`` leaf net, nearest by Manhattan distance to that net's closest register clock pin. A leaf net is driven by a clock-tree buffer, lies behind no clock gate and has registers as its sinks. A spare register therefore adds a sink to an existing leaf and no buffer to the frozen clock tree. The tie nets and the joined leaf nets are routed with the held ECO route, in which every other net is held as special wiring in a session of its own and only the new or changed nets are routed and spliced back. The stage times the base before and after, with setup and hold at SS, TT and FF and the mean ``core_clk`` arrival at the port registers, from which the SDC takes the port budgets.
+The two spare flops of a cluster join one ungated ``core_clk`` leaf net, the one nearest to the cluster's first flop, by Manhattan distance from its CLK pin to that net's closest register clock pin. Each joined leaf is routed again whole, so one leaf a cluster keeps the rerouted clock leaves to 48 at most. A leaf net is driven by a clock-tree buffer, lies behind no clock gate and has registers as its sinks. A spare register therefore adds a sink to an existing leaf and no buffer to the frozen clock tree. The tie nets and the joined leaf nets are routed with the held ECO route, in which every other net is held as special wiring in a session of its own and only the new or changed nets are routed and spliced back. The stage times the base before and after, with setup and hold at SS, TT and FF and the mean ``core_clk`` arrival at the port registers, from which the SDC takes the port budgets.
 
 Every spare instance and every net made for spares starts with ``spare_``. Instances are named ``spare_<column>_<row>_<kind>_<n>`` (for example ``spare_3_4_nand2_0``). Every spare is dont_touch through every later stage and every ECO round. A spare flop is on no scan chain, because the spares go in long after the stitch stage, and the scan-shift check and the floorplan check's scan-enable rule leave out instances with the prefix. The stage moves no existing cell, and stops if one has changed.
 

@@ -440,12 +440,17 @@ while {[llength $nets]} {
 }
 puts "[dict size $leaves] ungated core_clk leaf nets"
 
-# the nearest leaf of each spare flop, by Manhattan distance to the leaf's closest register clock pin
-# A leaf is routed with the lowest lattice column among the flops that join it.
+# the nearest leaf of each cluster's first spare flop, by Manhattan distance from its clock pin to the leaf's
+# closest register clock pin; the cluster's other flops join the same leaf
+# Every leaf that a spare flop joins has its wires destroyed and is routed again whole. In p12 the second
+# flop of one cluster took a leaf of its own, and the rerouted leaf reached a register's clock pin with a
+# via whose M1 enclosure left a same-net notch that the held route's check flagged in every pass, where the
+# original route had none. One leaf a cluster halves the clock leaves that are rerouted.
 set leaf_flops [dict create]
 set leaf_column [dict create]
+set cluster_leaf [dict create]
 foreach inst $spares {
-  if {![regexp "^${spare_prefix}(\\d+)_\\d+_flop_" [$inst getName] -> column]} continue
+  if {![regexp "^${spare_prefix}((\\d+)_\\d+)_flop_" [$inst getName] -> cluster column]} continue
   set box [[$inst findITerm CLK] getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
@@ -458,6 +463,19 @@ foreach inst $spares {
         set best_distance $distance
       }
     }
+  }
+  if {[dict exists $cluster_leaf $cluster]} {
+    set name [dict get $cluster_leaf $cluster]
+    set best_distance ""
+    foreach {sink_x sink_y} [dict get $leaves $name] {
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+      }
+    }
+    set best $name
+  } else {
+    dict set cluster_leaf $cluster $best
   }
   dict lappend leaf_flops $best $inst
   if {![dict exists $leaf_column $best] || $column < [dict get $leaf_column $best]} {

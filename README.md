@@ -45,7 +45,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 
 ## Spare cells and the held route (release 1.1, deferred)
 
-* Spare cells in both revisions: 1,008 LVT cells in 48 clusters on a 6 by 8 lattice over the core (96 each of INVx2, BUFx4, NAND2x1, NOR2x1, XOR2x1 and SDFHx1; 48 each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XNOR2x1, AO22x1 with its INVx1 select inverter, TIEHIx1 and TIELOx1), put into the routed base by the `spares` stage (flow/spares.tcl) with no existing cell moved. Their inputs are tied through each cluster's TIELO, their outputs are open, the 96 spare flops are clocked from the nearest ungated `core_clk` leaf and are on no scan chain, and every spare is dont_touch through the ECO rounds. The plan, the 45 um distance and its timing are in the specification (Spare cells) and runs/spare_distance.rst; the stage's record is runs/spares_stage.rst.
+* Spare cells in both revisions: 1,008 LVT cells in 48 clusters on a 6 by 8 lattice over the core (96 each of INVx2, BUFx4, NAND2x1, NOR2x1, XOR2x1 and SDFHx1; 48 each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XNOR2x1, AO22x1 with its INVx1 select inverter, TIEHIx1 and TIELOx1), put into the routed base by the `spares` stage (flow/spares.tcl) with no existing cell moved. Their inputs are tied through each cluster's TIELO, their outputs are open, the 96 spare flops are clocked from ungated `core_clk` leaves, the two of a cluster from the leaf nearest to its first flop and are on no scan chain, and every spare is dont_touch through the ECO rounds. The plan, the 45 um distance and its timing are in the specification (Spare cells) and runs/spare_distance.rst; the stage's record is runs/spares_stage.rst.
 * The ECO route: the whole-die detailed route of flow/eco_route.tcl is replaced by the held route, which routes only an edit's nets in a session of its own with every other net held as special wiring, splices the new wires back, checks them against the held wiring with the router's checker (flow/held_check.tcl), and routes again where a marker touches them (runs/eco_held_route.rst). It is used by the post-route `eco` stage, the `spares` stage and every ECO round.
 * The ECO revision's three rounds start from the base with spares and route with the held route (runs/eco_rounds_spares.rst). With the held route before its check, only the rounds' own nets differed from the base and the clock trunks were unchanged; with the checked route, the rounds have not finished (Open).
 * The base's sign-off configuration has a `[frozen]` table against release 1.0's base (`base_without_spares.odb`, rebuilt by `make base-without-spares`), with the spares, their tie cells and the added clock sinks under `except`.

@@ -391,9 +391,10 @@ foreach iterm $clock_pins {
   foreach sink [$net getITerms] {
     set sink_inst [$sink getInst]
     if {$sink_inst eq $driver} continue
-    # the tree builder's dummy loads (a buffer or inverter with its output open) balance a leaf and are no sinks
+    # the tree builder's dummy loads (a buffer, inverter or clock inverter with its output open) balance a leaf and
+    # are no sinks
     if {[[$sink_inst getMaster] getType] eq "CORE" && [$sink_inst getFirstOutput] ne "NULL"
-        && [[$sink_inst getFirstOutput] getNet] eq "NULL" && [regexp {^(BUF|INV)} [[$sink_inst getMaster] getName]]} continue
+        && [[$sink_inst getFirstOutput] getNet] eq "NULL" && [regexp {^(BUF|INV|CKINV)} [[$sink_inst getMaster] getName]]} continue
     if {![[$sink_inst getMaster] isSequential] || [[$sink getMTerm] getSigType] ne "CLOCK"} {
       fail clock "$pin is on $net_name, which also feeds [$sink_inst getName]/[[$sink getMTerm] getName], not a register clock"
       continue

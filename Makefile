@@ -78,8 +78,8 @@ check-spares: $(FLOW_DIR)/final.odb
 	$(OPENROAD) -no_splash -exit scripts/check_spares.tcl
 
 # the spare check on bad inputs, after it has passed on the base: the base without cluster 5_4, whose sites at
-# the east edge lie beyond the distance limit from the next clusters, a missing scan chain file, and the base
-# without any spare
+# the east edge lie beyond the distance limit from the next clusters, a missing scan chain file, the base
+# without any spare, and the base with a driven clock inverter on the leaf of a spare flop
 SPARE_CASE_DIR ?= build/spare_cases
 spare-cases: check-spares
 	@mkdir -p $(SPARE_CASE_DIR)
@@ -100,7 +100,14 @@ spare-cases: check-spares
 	  > $(SPARE_CASE_DIR)/no_spares.log
 	grep '^FAIL no instance in .* has the prefix ' $(SPARE_CASE_DIR)/no_spares.log
 	grep -qx 'check_spares: FAIL' $(SPARE_CASE_DIR)/no_spares.log
-	rm $(SPARE_CASE_DIR)/missing_cluster.odb $(SPARE_CASE_DIR)/no_spares.odb
+	SPARE_CLUSTER=4_3 SPARE_CASE_IN=$(FLOW_DIR)/final.odb SPARE_CASE_OUT=$(SPARE_CASE_DIR)/leaf_load.odb \
+	  $(OPENROAD) -no_splash -exit tests/cases/load_spare_leaf.tcl > $(SPARE_CASE_DIR)/load_leaf.log
+	! CHECK_DB=$(SPARE_CASE_DIR)/leaf_load.odb $(OPENROAD) -no_splash -exit scripts/check_spares.tcl \
+	  > $(SPARE_CASE_DIR)/leaf_load.log
+	grep '^FAIL spare_4_3_flop_0/CLK is on .*, which also feeds spare_case_leaf_load/A, not a register clock' \
+	  $(SPARE_CASE_DIR)/leaf_load.log
+	grep -qx 'check_spares: FAIL' $(SPARE_CASE_DIR)/leaf_load.log
+	rm $(SPARE_CASE_DIR)/missing_cluster.odb $(SPARE_CASE_DIR)/no_spares.odb $(SPARE_CASE_DIR)/leaf_load.odb
 	@echo "spare-cases: PASS"
 
 # the same checks on the ECO revision; floorplan and reset do not change in an ECO

@@ -17,8 +17,21 @@ set block [ord::get_db_block]
 set ::block $block
 step_done load
 
-set routed [route_held [file rootname $out_db]]
-step_done detailed_route
-puts [format "%d nets routed with every other net held" [llength $routed]]
+# a round whose edits are threshold swaps alone leaves every net wired, since the flavours of a cell share
+# one footprint and pins, and then nothing is routed and the database is written as it is
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  set routed [route_held [file rootname $out_db]]
+  step_done detailed_route
+  puts [format "%d nets routed with every other net held" [llength $routed]]
+} else {
+  puts "every net has its wires: nothing to route"
+}
 write_db $out_db
 puts [format "reroute: %s written in %d s" $out_db [expr {[clock seconds] - $start}]]

@@ -139,12 +139,28 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0 router markers; DRC clean on 120 of 600 windows
      - 14,059 (sign-off)
    * - ECO rounds 1 and 2 on p11
-     - round 1: 134 cells to SLVT; round 2: 20 cells touched, 40 nets through the held route in five passes, -2.46 ps after its route; both round checks PASS; round 3 and the round sign-offs were running when this was written
+     - round 1: 134 cells to SLVT; round 2: 20 cells touched, 40 nets through the held route in five passes, -2.46 ps after its route; both round checks PASS; round 1's whole sign-off ended in SIGNOFF FAIL on the base's clock slew alone; round 3 was stopped unfinished
      - +0.45 at SS, 890 ps (the round's own, from -21.34)
      - 0 (from -175.4)
      - +4.41 at FF (the round's own)
      - not routed (swaps only)
      - not read
+     - not read
+   * - p12, p11 again from the clock tree stage, each SRAM clock pin on a leaf buffer of its own
+     - every stage from the clock tree to GDS with the spares; the whole sign-off run: SIGNOFF PASS (29 passed) once the stale pending row went, clock slew 27.2 ps at TT
+     - +19.9 at SS, 925 ps (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC clean on 120 of 600 windows
+     - 14,096 (sign-off)
+   * - ECO rounds 1 and 2 on p12
+     - round 1: 160 cells to SLVT, whole sign-off SIGNOFF PASS at 890 ps; round 2: 9 cells touched, 30 nets through the held route in five passes, -8.32 ps at 3 endpoints after its route; both round checks PASS; round 3 was running when this was written
+     - +1.6 at SS, 890 ps (round 1's sign-off)
+     - 0 (round 1)
+     - +3.3 at FF (round 1's sign-off)
+     - not routed (round 1, swaps only)
+     - DRC clean on 120 of 600 windows (round 1)
      - not read
 
 The pages:
@@ -175,6 +191,8 @@ The pages:
 * release_1.0.rst: ``make signoff`` from a clean checkout, its times, the byte-for-byte comparison with the signed-off databases, the check of every README figure, and the ``--release`` runs of both configurations.
 * p11_repaired_rtl.rst: the base laid out again from the repaired RTL, the repair stage's crash in ``repair_timing`` and its scripted SLVT swaps, the run time of each stage, and p11's sign-off.
 * floorplan_p11.png: the floorplan picture of p11, drawn from its final DEF.
+* p12_sram_clock_leaves.rst: p11 again from the clock tree stage with a leaf buffer for each SRAM clock pin, the held route's M1 keepout, one leaf for the spare flops of a cluster, the run time of each stage, and p12's sign-off.
+* floorplan_p12.png: the floorplan picture of p12, drawn from its final DEF.
 * eco_rounds.rst: the ECO rounds on a rebuild of the base, one table of the rounds (round 1: 164 swaps, -5.13 ps; round 2: 5 cells touched, -3.24 ps; round 3: 4 cells touched, +4.65 ps at 890 ps), the ECO revision's sign-off, and what has not run.
 * eco_held_route.rst: the held ECO route tried on release 1.0's round 3 edit, its time and memory against the whole-die route, the nets that each changed, and the check of its new wires against the held wiring that sign-off's routing misses led to.
 * spare_distance.rst: the 45 um spare distance and the timing of a spare at that distance on a path at the median slack.

@@ -2,46 +2,46 @@
 
 `dapitan_frm` is a flat ASAP7 block that re-frames a PCIe 6 / CXL 256-byte flit link inside a four-port x4 long-reach cable retimer, one instance per port. It terminates the data link layer on the host hop (west edge) and on the cable hop (east edge), each with its own sequence space, ack/NAK and replay, so the cable's round trip never reaches the host's replay timer. Each direction has a receiver with a CRC-64 check, a 32-flit holding buffer (8 x fakeram7_128x64), a transmitter that rewrites the DLP bytes and updates the CRC incrementally, and a 64-flit replay buffer (4 x fakeram_256x128). Configuration and counters are reached over AHB-Lite on the fabric clock. The base revision closes at 925 ps, and an ECO revision at 890 ps follows by timing ECO on the base's routed database.
 
-![floorplan of run p11, the base with spare cells from the repaired RTL](runs/floorplan_p11.png)
+![floorplan of run p12, the base with spare cells from the repaired RTL](runs/floorplan_p12.png)
 
-The picture is drawn from run p11's final DEF (runs/p11_repaired_rtl.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
+The picture is drawn from run p12's final DEF (runs/p12_sram_clock_leaves.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). The base has been laid out again from this RTL as run p11 and passes every sign-off check but one, clock slew at TT on 10 clock pins (75.4 ps against 60 ps). The ECO revision of this RTL is not finished: round 1 closed 890 ps on its own estimates, and round 2's held route was still working when this commit was made (Open).
+The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). The base has been laid out again from this RTL, first as run p11, whose sign-off failed on clock slew alone, and then from the clock tree stage as run p12, with a leaf buffer of its own for each SRAM clock pin: p12's whole sign-off run ends in SIGNOFF PASS at 925 ps (below). The ECO revision of this RTL is not finished: round 1 on p12 is signed off whole at 890 ps (SIGNOFF PASS), round 2 left -8.32 ps on its own extraction after its route, and round 3 stopped in make's route step, which had no net to route after threshold swaps alone; that step is mended at this commit, and round 3 and the sign-offs after round 1 are still to run (Open).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1, which adds spare cells to both revisions and replaces the ECO route (below), is deferred behind the repairs; its spares stage and held route stay in the flow. Its base with spares was signed off at commit d4df88a (SIGNOFF PASS with `--release`, runs/release_1.1.rst) and its ECO revision with spares never was. The table gives release 1.0's signed-off figures and that base with spares beside them.
 
 ## Targets and results
 
-Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p11, the base laid out again from it by `make gds` with this commit's layout scripts (runs/p11_repaired_rtl.rst), and from its whole `signoff` run (`make signoff-base SIGNOFF_FLAGS=--record`, recorded in runs/signoff.csv), which ends in SIGNOFF FAIL on clock slew alone (Open). Its ECO figures are the rounds' own on p11 (their logs and `scripts/check_eco_round.tcl`); round 3 had not finished.
+Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p12, the base laid out again from the clock tree stage by `make gds` with this commit's layout scripts (runs/p12_sram_clock_leaves.rst), from its whole `signoff` run with `--record` (recorded in runs/signoff.csv), and from the own checks on it (`check-floorplan`, `check-vt`, `check-spares` with `spare-cases`, `scan-shift`). Its ECO figures come from round 1's whole sign-off run on p12 (`make eco-signoff-round1`, recorded as `dapitan_frm-eco-round1`) and from the rounds' own logs and `scripts/check_eco_round.tcl`.
 
-| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p11 (this commit) | from |
+| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p12 (this commit) | from |
 |---|---|---|---|---|---|
-| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised; 97,932 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
+| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised by the flow (88,251 in sign-off's count); 98,273 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
 | `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | 48 | 48 | specification, Sizes |
 | throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | 8 cycles | 8 cycles | bench `workload`, sign-off of p10 |
 | forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | 18 gap-free, 20 with gaps | 18 gap-free, 19 with gaps | bench `workload`, sign-off of p10 |
-| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | +11.59 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.replay_write_data[411]_reg`), TNS 0; +143.7 ps at TT, +207.8 ps at FF; `shift` passes | sign-off of p10 |
-| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | +5.7 ps at SS, +7.8 ps at TT, +4.4 ps at FF, in both modes | sign-off of p10 |
-| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | own check not run; sign-off's port skew 39.6 ps at SS | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
+| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | +19.87 ps at SS in `func` (`u_h2c_rx.last_due_reg` to `u_h2c_rx.contribution[54]_reg`), TNS 0; +142.9 ps at TT, +204.1 ps at FF; `shift` passes | sign-off of p10 |
+| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | +12.9 ps at SS, +9.3 ps at TT, +3.3 ps at FF, in both modes | sign-off of p10 |
+| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | own check not run yet; sign-off's port skew 41.3 ps at SS (at most 46.25) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
 | static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | sign-off of p10 |
-| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | own check not run; 358 of 97,932 (0.37%), read by ECO round 1 on the base | `make check-vt` on p10 |
-| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist; 54.46% placed with the spares | floorplan check on p10 |
+| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | 0.30% (290 of 98,273 cells) | `make check-vt` on p10 |
+| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist (floorplan check); 54.53% placed with the spares | floorplan check on p10 |
 | outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | unchanged (frozen check) | unchanged | sign-off goal `die_area_um2`, floorplan check |
 | bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | sign-off of p10 |
 | coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | 100% lines (702) and 100% branches (339) | sign-off of p10 |
 | mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | sign-off of p10 |
 | equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | 12,429 registers equal to synthesis; 12,242 of 12,436 proved against the RTL, the rest by random runs, no difference | sign-off of p10 |
-| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | no data pin over, worst slew 295.8 ps; clock slew 75.4 ps at TT on 10 pins against 60 ps (Open) | sign-off of p10 |
-| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (101,927 markers in 17 rules not judged); LVS clean; 0 in 98,461 nets | sign-off of p10 |
-| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | 185.5 mW | sign-off of p10 |
-| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | 15 x 823 or 824 and 1 x 74 flops; shift not simulated yet | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | round 1: +0.45 ps at SS in its own sign-off run (-21.34 ps on the base, rounds' own); round 2: -2.46 ps after its route; round 3 not finished | sign-off of round 3 |
-| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
-| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | round 1: 134 swapped to SLVT; round 2: 8 resized, 3 added, 9 rewired, largest move 0.54 um (of at most 2,938 and 5 um); check PASS on both | `scripts/check_eco_round.tcl`, PASS on each round |
-| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
-| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | 0.50% after round 1 (492 of 97,932) | `make eco-check-vt` |
-| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | not finished | sign-off of round 3 |
-| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | not finished (Open) | sign-off of round 3 |
+| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | no pin over, worst data slew 296.2 ps; clock slew at most 27.2 ps at TT (60 ps allowed); every port that switches has a buffer | sign-off of p10 |
+| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (102,308 markers in 17 rules not judged); LVS clean; 0 in 98,802 nets | sign-off of p10 |
+| power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | 185.6 mW | sign-off of p10 |
+| scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | 15 x 823 or 824 and 1 x 74 flops, every chain shifts in simulation | stitch stage, `make scan-shift` on p10 |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | round 1: +1.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.replay_write_data[411]_reg`) in its whole sign-off run, TNS 0; +121.9 ps at TT, +183.1 ps at FF (-15.13 ps on the base, rounds' own); round 2: -8.32 ps at 3 endpoints after its route (rounds' own); round 3 by hand outside make: +4.53 ps (rounds' own), not signed off | sign-off of round 3 |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | round 1: +12.9, +9.3, +3.3 ps, in both modes | sign-off of round 3 |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | round 1: 160 swapped to SLVT; round 2: 3 resized, 6 rewired (9 touched), nothing moved (of at most 2,948 and 5 um); check PASS on both; round 3: 4 swapped to SLVT, not checked by make yet | `scripts/check_eco_round.tcl`, PASS on each round |
+| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | round 1: VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | sign-off of round 3 |
+| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | 0.46% after round 1 (450 of 98,273) | `make eco-check-vt` |
+| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | round 1: 190.7 mW | sign-off of round 3 |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | round 1: SIGNOFF PASS (29 passed, none open); the revision (round 3) not finished (Open) | sign-off of round 3 |
 
 ## Spare cells and the held route (release 1.1, deferred)
 
@@ -54,7 +54,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 
 ## Status
 
-At this commit the RTL carries the six repairs above, the base is laid out again from it (run p11) and signed off but for clock slew, and the ECO revision is being rebuilt (Open). Release 1.1, which adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change, is deferred behind the repairs; its parts stay in the flow. What ran for it, on the RTL before the repairs:
+At this commit the RTL carries the six repairs above, the base is laid out again from it (run p12) and signed off, and the ECO revision is being rebuilt (Open). Release 1.1, which adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change, is deferred behind the repairs; its parts stay in the flow. What ran for it, on the RTL before the repairs:
 
 * The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker, in 20 um tiles (5.5 GB where one large box took 26.5 GB), and works round each marker in further passes (see Open).
 * The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). The base with spares is signed off: rebuilt from a clean checkout of commit d4df88a with an empty build folder, its `signoff run --release` ends in SIGNOFF PASS (30 checks passed, lock and the frozen check against release 1.0's base among them, none open), its `--record` run is in runs/signoff.csv, and its own checks pass, the spare check and its failing cases included (runs/release_1.1.rst). Its first sign-off, with a held route that did not yet check its wires, had failed on routing (23 markers) and DRC (7) beside the spares.
@@ -87,11 +87,12 @@ Closed:
 * `base_without_spares.odb`, the eco stage's database filled without spares, rebuilds release 1.0's base byte for byte and is the start of the base's frozen check.
 * The base with spares (release 1.1's base revision): rebuilt from a clean checkout of commit d4df88a with an empty build folder, `signoff run --release` passes (30 checks, none open), the `--record` run is in runs/signoff.csv, and the own checks pass on it, the spare check and its failing cases included (runs/release_1.1.rst).
 * The metal-only trial's steps that need no layout (`make trial`): the patched bench fails on the frozen RTL and passes on the patched RTL, the changed register (`u_counters.core_rdata[0]_reg`) is found by proof, refused on a patch that changes nothing and on one that renames a register, and the frozen synthesis netlist with one XNOR2 added is proven against the patched RTL.
+* The base of the repaired RTL at 925 ps (run p12, runs/p12_sram_clock_leaves.rst). p11's sign-off failed on clock slew alone (75.4 ps against 60 ps at TT), because two SRAM clock pins shared a BUFx8 register leaf. The clock tree stage now gives each SRAM clock pin a BUFx4 leaf buffer of its own, fed from the net above the nearest register leaf. p12's worst clock slew in sign-off is 27.2 ps at TT. Its first whole `--record` run passed every check but one: clock slew now passed, and sign-off asked for signoff/pending's slew row to be removed. The row is gone, and the whole run with `--record` on the same database then ended in SIGNOFF PASS (29 passed, none open; runs/signoff.csv); a first repeat had been killed by the kernel for want of memory. The own checks on p12 pass: floorplan, SLVT share, the spare check and its failing cases, and scan-shift simulation of all 16 chains. The spare check had counted a clock-inverter dummy load of the tree as a non-register sink, and now follows the spares stage's rule; a new failing case keeps a driven clock inverter on a spare flop's leaf a failure.
 
 Open:
 
-* The base of the repaired RTL (run p11) fails sign-off on clock slew: 75.4 ps against 60 ps at TT on 10 of 12,525 clock pins, the worst on the leaf `clknet_leaf_542_core_clk_root_regs` at the north edge, to which the clock tree stage joined the clock pins of two SRAMs (`u_h2c_replay.u_ram_2` and `u_ram_3`, 13.0 and 19.4 um from its driver) beside 10 flops, where every other SRAM has a leaf of its own (signoff/pending). A trial of the clock tree stage alone on p11's stitched database, with each SRAM pin kept off a leaf that already has one, put `u_ram_3` on the next leaf 23.7 um away and left `u_ram_2` 13.0 um from its leaf; its slew was not measured, so the stage is unchanged at this commit and the fix is still to be chosen (a leaf buffer of the SRAM's own is the other candidate). Its own checks, views and `--release` run have not run.
-* The ECO revision of the repaired RTL is not built. Round 1 on p11 swapped 134 cells to SLVT and took setup at 890 ps from -21.34 to +0.45 ps on its own estimates (check PASS). Round 2 resized 8 cells, added 3 and rewired 9 (20 touched, check PASS) and left 40 nets for the held route, whose markers on those nets went 32, 7, 4, 2 and 0 over five passes (3.5 to 4 minutes a pass, 10.1 GB at most); after its route it read -2.46 ps at one endpoint. Round 3 was running when this commit was made. Round 1's whole sign-off run (`make eco-signoff-round1`, recorded in runs/signoff.csv as `dapitan_frm-eco-round1`) ends in SIGNOFF FAIL on the base's clock slew alone: at 890 ps it reads setup +0.45 ps at SS, +126.2 at TT and +186.8 at FF, hold +5.71, +7.81 and +4.41 ps, IR 1.80%, 190.7 mW, and equivalence, the RTL comparison and the frozen check pass. No later round has been signed off, and runs/eco_round_records.rst does not exist yet.
+* On the base p12, `signoff run --release` has not run, the own port-register check (`check-clock-tree`, on sign-off's parasitics) has not run, and the hand-off views were written by `make base-views` in a make that also stopped on a hash file that a second make wrote at the same moment, so they are not confirmed by a clean make. Two makes in one build folder race on the stages' hash files; the sign-off steps of this session ran beside each other.
+* The ECO revision of the repaired RTL is not built. On p12, round 1 swapped 160 cells to SLVT and took setup at 890 ps from -15.13 to +2.43 ps on its own figures (check PASS); its whole sign-off run (`make eco-signoff-round1`, recorded as `dapitan_frm-eco-round1`) ends in SIGNOFF PASS, 29 checks passed and none open: setup +1.6 ps at SS, +121.9 at TT and +183.1 at FF, hold +12.9, +9.3 and +3.3 ps, IR 1.66% and 1.81%, 190.7 mW, with equivalence, the RTL comparison and the frozen check passing. Round 2 resized 3 cells and rewired 6 (9 touched, check PASS) and sent 30 nets through the held route, which settled in five passes in 43.8 minutes at 13.9 GB at most; after its route the round's own extraction reads -8.32 ps at 3 endpoints (TNS -19.6 ps), where it started at +2.43 ps, so round 2 lost timing. Round 3 swapped 4 cells to SLVT, two of them registers (4 touched), in 26 minutes, and then stopped in eco/reroute.tcl with 'no net without wires to route', since a swap leaves every net wired, so make marked round 3 failed. The route step now writes such a database as it is. Run by hand on round 3's globally routed database with the mended step and eco/after.tcl, outside make, round 3 reads +4.53 ps at 890 ps from -8.32, TNS 0, hold unchanged; make has not run it again, so round 3 has no check or sign-off yet. Round 2's sign-off was stopped to leave memory for the base's sign-off (a first repeat of the base's run was killed by the kernel for want of memory beside two ECO sign-offs), and the revision's sign-off, runs/eco_round_records.rst, the ECO revision's own checks and views have not run on p12. On p11 the same rounds gave round 1 at +0.45 ps, whose sign-off failed on the base's clock slew alone, and round 2 at -2.46 ps (runs/p11_repaired_rtl.rst).
 * The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
 * Release 1.1 is deferred and not complete. On the RTL before the repairs its ECO revision with spares was never rebuilt: round 2 left 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried settled there. On p11, round 2's 40 nets settled in five passes with the held route of this commit. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.

@@ -279,6 +279,7 @@ foreach leaf [leaf_nets $block] {
 
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
+set lonely {}
 dict for {name inst} $port_registers {
   set offset [expr {[dict get $port_arrivals $name] - $port_mean}]
   if {abs($offset) <= 20.0} continue
@@ -295,16 +296,79 @@ dict for {name inst} $port_registers {
       set best_offset [expr {$arrival - $port_mean}]
     }
   }
-  if {$best eq ""} {
-    puts [format "port register %s at %+.1f ps, no closer leaf" $name $offset]
-    continue
+  if {$best ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    puts [format "port register %s from %+.1f to about %+.1f ps on %s" $name $offset $best_offset [$best getName]]
+  } else {
+    lappend lonely $name
   }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  incr moved
-  puts [format "port register %s from %+.1f to about %+.1f ps on %s" $name $offset $best_offset [$best getName]]
 }
 puts "$moved port registers moved"
+
+# A port register with no closer leaf in reach gets a leaf buffer of its own, fed from whichever net of
+# its branch brings it nearest the mean. In p12 u_counters.irq_reg, in the north gap among the core's
+# late leaves, stayed at +43.2 ps here and reached +33.5 ps in sign-off.
+proc port_arrival_offset {port_registers name} {
+  set arrivals [dict map {register inst} $port_registers {get_property [get_pins $register/CLK] arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  return [expr {[dict get $arrivals $name] - $mean}]
+}
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffer_index 0
+foreach name $lonely {
+  set inst [dict get $port_registers $name]
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set offset [port_arrival_offset $port_registers $name]
+  set feeds {}
+  set net $leaf_net
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+    set net [[$driver_inst findITerm A] getNet]
+    if {[regexp {^(core|fab)_clk_root(_regs)?$} [$net getName]]} break
+    lappend feeds $net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master port_clock_buffer_$port_buffer_index]
+  set buffer_net [odb::dbNet_create $block port_clock_net_$port_buffer_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  lassign [$inst getLocation] register_x register_y
+  $buffer setLocation $register_x [expr {$register_y + [$port_buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  $clock_pin disconnect
+  $clock_pin connect $buffer_net
+  set best ""
+  set best_offset $offset
+  foreach feed $feeds {
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set trial [port_arrival_offset $port_registers $name]
+    puts [format "port register %s on a leaf of its own from %s: %+.1f ps" $name [$feed getName] $trial]
+    if {abs($trial) < abs($best_offset)} {
+      set best $feed
+      set best_offset $trial
+    }
+    [$buffer findITerm A] disconnect
+  }
+  if {$best eq "" || abs($best_offset) > abs($offset) - 5.0} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    puts [format "port register %s stays at %+.1f ps on %s" $name $offset [$leaf_net getName]]
+    continue
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "port register %s from %+.1f to %+.1f ps on port_clock_buffer_%d, fed from %s" $name $offset \
+    $best_offset $port_buffer_index [$best getName]]
+  incr port_buffer_index
+}
+detailed_placement
 estimate_parasitics -placement
 set port_arrivals [dict map {name inst} $port_registers {get_property [get_pins $name/CLK] arrival_max_rise}]
 set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]

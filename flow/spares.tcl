@@ -432,8 +432,9 @@ while {[llength $nets]} {
       incr others
     }
   }
+  # a port register's own leaf from the tree stage is left alone, so that its arrival stays where that stage put it
   set driver [$net getFirstOutput]
-  if {[llength $sinks] && !$others && $driver ne "NULL"
+  if {[llength $sinks] && !$others && $driver ne "NULL" && ![string match port_clock_net_* [$net getName]]
       && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     dict set leaves [$net getName] $sinks
   }

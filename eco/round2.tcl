@@ -25,17 +25,19 @@ estimate_parasitics -placement
 read_parasitics
 step_done edit_setup
 
-# sizing and buffering on the failing paths, lvt first, with 5 ps of setup margin for the new wires
+# sizing and pin swaps on the failing paths, lvt first, with 5 ps of setup margin for the new wires
+# Buffering is left out: on p13 its rebuffering stopped the round with RSZ-0074 (a global route that reached
+# 3 of a net's 4 pins), and on p12 the round had inserted no buffer.
 set setup_margin 5.0
 functional
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_R
 set_dont_use *_ASAP7_75t_SL
-repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,buffer -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_gate_cloning
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_R
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap,buffer -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -skip_gate_cloning
 
 # hold, with scan_en and scan_mode free, at a 3 ps margin for the spread between the estimates and sign-off
 scan_free

@@ -474,6 +474,8 @@ The two macro rows sit against the north (h2c) and south (c2h) edges, and the so
 
 The clock tree of each clock starts from a root buffer at the die centre, so both port edges lie the same distance from it. The SRAM clock pins are off the tree while it is built, since the tree builder would give the macros a tree of their own. Each SRAM then gets a leaf buffer of its own (BUFx4) beside its clock pin, fed from the net that feeds the nearest register leaf, so that it arrives with that leaf's registers and no register leaf carries a macro pin of 25 fF.
 
+The tree builder balances all registers together, so a port register can land on a leaf that arrives far from the mean of the port registers. After the tree is built, each port register more than 20 ps from that mean moves to the leaf within 25 um, under the same clock gate or root, that brings it closest to the mean. A port register with no such leaf gets a leaf buffer of its own (BUFx4, ``port_clock_buffer_N``), fed from the one of the four nets above its leaf that brings it nearest the mean, and the spares stage never joins a spare flop to that leaf.
+
 Lane pins take the parts of the west and east edges that no macro row covers, ``host_rx_`` and ``cable_tx_`` in the h2c half and ``host_tx_`` and ``cable_rx_`` in the c2h half. Pins use M4 and M6 on the west and east edges and M5 on the north and south edges.
 
 Signals route on M2 to M7. A third of the M7 tracks are left to the retimer's lane buses as vertical M7 routing blockages, 4 um wide every 12 um, across the whole block. In the exported LEF those stripes are left open, and the rest of M7 over the block is an obstruction, so the chip router uses exactly the reserved tracks and cannot short to the block's own M7 wires.

@@ -189,4 +189,22 @@ cells, 0.30%), ``scan-shift`` (all 16 chains shift), and ``check-spares`` with `
 CKINVDCx5p33 dummy load of the tree with its output open; the spares stage counts such a cell as no sink, and
 the check counted only buffers and inverters named BUF and INV. The check now follows the stage, and a new
 case in ``spare-cases`` gives a spare flop's leaf a clock inverter whose output drives a net and sees the
-check fail. ``check-clock-tree`` reads sign-off's parasitics and had not run when this was written.
+check fail.
+
+``check-clock-tree`` on sign-off's parasitics fails at SS and TT on one register, ``u_counters.irq_reg``,
+which drives ``irq``:
+
+.. code-block:: text
+
+   check_clock_tree ss: FAIL 1 of 2071 port registers beyond 30 ps of their mean, first late u_counters.irq_reg +33.5 ps
+   check_clock_tree tt: FAIL 1 of 2071 port registers beyond 30 ps of their mean, first late u_counters.irq_reg +30.4 ps
+   check_clock_tree ff: PASS
+
+Every other port register lies within 30 ps. The register sits near the north edge at (89.6, 290.8) um, with
+a CDC synchroniser flop and a dummy load of the tree on ``clknet_leaf_353``, whose BUFx8 is fed over about
+130 um from ``clkbuf_7_87__f`` at (27.2, 217.6) um. The nearest other leaves lie 31 to 39 um away and
+arrive just as late (473.5 to 475.5 ps at SS against the port mean of 441.2 ps). The clock tree stage had
+seen it on placement parasitics (``port register u_counters.irq_reg at +43.2 ps, no closer leaf``) and
+left it, since it only moved port registers to an existing leaf within 25 um. p13 gives such a register a
+leaf buffer of its own (runs/p13_port_register_leaf.rst). Sign-off's own port skew on p12 passes at
+41.3 ps against 46.25 ps.

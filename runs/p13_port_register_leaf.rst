@@ -1,0 +1,121 @@
+p13: a leaf of its own for a lonely port register
+=================================================
+
+p13 is p12 laid out again from the clock tree stage. p12's base sign-off passed, but the project's own
+clock-tree check failed at SS and TT on ``u_counters.irq_reg``, the register that drives ``irq``, at
++33.5 and +30.4 ps from the mean clock arrival of the 2,071 port registers against the limit of 30 ps
+(runs/p12_sram_clock_leaves.rst, end). The register sits near the north edge in the gap between the macro
+rows, among leaves that all arrive about 33 ps after the port mean. The clock tree stage had seen it on
+placement parasitics at +43.2 ps and left it, because it only moves a port register to an existing leaf
+within 25 um that lies closer to the mean, and there was none.
+
+Two scripts changed (commit eb9ef9b):
+
+* The clock tree stage (flow/cts.tcl) gives a port register that is more than 20 ps from the mean and has no
+  closer leaf in reach a BUFx4 leaf buffer of its own (``port_clock_buffer_N``) beside it. The buffer is fed
+  from each of the four nets above the register's leaf in turn, timed on placement parasitics, and kept on
+  the net that brings the register nearest the mean, if that gains at least 5 ps.
+* The spares stage (flow/spares.tcl) never joins a spare flop to such a leaf.
+
+The clock tree stage, judged before routing
+-------------------------------------------
+
+The stage's trials for ``u_counters.irq_reg`` on placement parasitics at SS:
+
+.. code-block:: text
+
+   2071 port registers at 488.9 ps
+   port register u_counters.irq_reg on a leaf of its own from clknet_7_87__leaf_core_clk_root_regs: +44.9 ps
+   port register u_counters.irq_reg on a leaf of its own from clknet_5_21_0_core_clk_root_regs: +11.8 ps
+   port register u_counters.irq_reg on a leaf of its own from clknet_3_5_0_core_clk_root_regs: -10.7 ps
+   port register u_counters.irq_reg on a leaf of its own from clknet_2_2_1_core_clk_root_regs: -60.6 ps
+   port register u_counters.irq_reg from +43.2 to -10.7 ps on port_clock_buffer_0, fed from clknet_3_5_0_core_clk_root_regs
+   port registers at 491.4 ps, worst 16.7 ps from the mean
+
+The tree and the stages before it are otherwise p12's: the tree builder ran on the same stitched database and
+gave the same tree, and the new buffer was added after it.
+
+Results by stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - p12
+     - p13
+   * - hold buffers, clock tree and global route
+     - 5,525 and 61
+     - 5,622 and 67
+   * - setup WNS on global routes, after repair
+     - -3.89 ps (TNS -10.01 ps)
+     - -0.95 ps (TNS -1.79 ps)
+   * - global-route overflow, resources used
+     - 0, 27.97%
+     - 0, 27.98%
+   * - detailed-route markers per pass
+     - 18,521, 1,822, 865, 16, 2, 2, 0
+     - 19,170, 1,828, 931, 15, 2, 2, 0
+   * - routed, own extraction, before repair (setup, hold)
+     - -13.19 ps (TNS -20.05 ps), -8.60 ps
+     - -15.64 ps (TNS -22.68 ps), -9.23 ps
+   * - repair stage swaps
+     - 46 to SLVT for setup, 7 to RVT for hold, 1 to SLVT for slew
+     - 20 to SLVT for setup, 9 to RVT for hold
+   * - after repair (setup, hold)
+     - +23.45 ps at SS, -3.37 ps at FF
+     - +11.66 ps at SS, -2.72 ps at FF
+   * - ECO stage
+     - one hold cell, 7 nets routed by the held route in one pass
+     - one hold cell, 7 nets routed by the held route in two passes; setup +11.66, +146.31, +210.58 ps and hold +3.22, +5.65, +3.13 ps at SS, TT and FF
+   * - spares stage
+     - 1,008 spares in 48 clusters, 114 nets routed (47 of them leaves), each lattice column clean after 1 to 4 passes; setup +19.87 ps at SS, hold +3.28 ps at FF
+     - 1,008 spares in 48 clusters, 107 nets routed (47 of them leaves), each lattice column clean after 1 to 3 passes; setup +11.54 ps at SS, hold +3.13 ps at FF
+   * - standard cells placed, utilisation with the spares
+     - 98,273 with 1,008 spares, 54.53%
+     - 98,377 with 1,008 spares, 54.54%
+
+The flow's own figures after the spares stage, on its extraction (SS with 5% OCV at 925 ps):
+
+.. code-block:: text
+
+   after, ss: setup 11.54 ps, hold 3.44 ps, core_clk mean arrival 413.48 ps, at the port registers 413.52 ps
+   after, tt: setup 146.19 ps, hold 5.84 ps, core_clk mean arrival 308.79 ps, at the port registers 309.78 ps
+   after, ff: setup 210.46 ps, hold 3.13 ps, core_clk mean arrival 250.87 ps, at the port registers 252.45 ps
+
+Setup at SS after the repair stage is 11.8 ps below p12's. The repair stage swaps to SLVT only the cells on
+failing paths, pass by pass, and stops once setup is met: one pass of 20 swaps took p13 from -15.64 to
++11.66 ps, where p12 needed 46 swaps and reached +23.45 ps. The target at 925 ps carries no added margin.
+
+Run time
+--------
+
+Wall time and peak memory from the STAGE.time files, at 12 threads. The stages before the clock tree are
+p12's (and p11's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+   * - clock tree, global route
+     - 13.1 and 14.4 min
+     - 2.6 and 4.2 GB
+   * - detailed route
+     - 48.3 min
+     - 44.0 GB
+   * - repair
+     - 3.9 min
+     - 4.3 GB
+   * - ECO stage
+     - 10.0 min
+     - 6.8 GB
+   * - spares stage
+     - 49.4 min
+     - 7.6 GB
+   * - finish, base without spares
+     - under 1 min each
+     - 1.3 GB
+
+The base took 2 h 20 min from the clock tree stage to GDS.

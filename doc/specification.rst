@@ -594,7 +594,7 @@ ECO revision
 
 The ECO revision closes the block at 890 ps by timing ECO on a copy of the base's final database, with RTL, outline, pins, macro placement, power grid and clock tree structure frozen. The SDC is the base's, read with ``core_period`` at 890, so the lane and status budgets shrink with the period (40% is 356 ps) while the 27.75 ps of setup uncertainty and 8 ps of hold uncertainty stay. The revision has a sign-off configuration of its own, ``signoff/dapitan_frm_eco.toml`` (``dapitan_frm-eco``), with the same limits, a goal of ``period_ns`` at most 0.890, and a ``[frozen]`` table that compares the final database with the base's for ports, pins, pin order, outline, clock tree and logic, and for the power layers V7 to M9.
 
-The database is changed in rounds, each a script in eco/ that make runs on a copy of the previous round's database (eco/eco.mk). A round may resize cells, swap threshold flavours, swap like pins and add buffers. It touches at most 3% of the base's instances, which is 2,932 of 97,735 with taps, fill and other physical cells left out, and moves no cell more than 5 um. Tree buffers and clock gates stay as they are, because the clock tree is frozen. Spare cells keep their dont_touch through every round, so no round resizes, moves or rewires one. A register's threshold flavour changes its clock pin capacitance, which moves the mean clock arrival from which the SDC takes the port budgets, so rounds 1 and 2 leave every register alone, and round 3 swaps a register only where the reference registers and the mean arrival stay within 0.01 ps.
+The database is changed in rounds, each a script in eco/ that make runs on a copy of the previous round's database (eco/eco.mk). A round may resize cells, swap threshold flavours, swap like pins and add buffers. It touches at most 3% of the base's instances, which is 2,952 of 98,401 on p13 with taps, fill and other physical cells left out, and moves no cell more than 5 um. Tree buffers and clock gates stay as they are, because the clock tree is frozen. Spare cells keep their dont_touch through every round, so no round resizes, moves or rewires one. A register's threshold flavour changes its clock pin capacitance, which moves the mean clock arrival from which the SDC takes the port budgets, so the round leaves every register alone.
 
 .. list-table::
    :header-rows: 1
@@ -605,12 +605,8 @@ The database is changed in rounds, each a script in eco/ that make runs on a cop
    * - 1 (eco/round1.tcl)
      - LVT to SLVT on the worst path of every failing endpoint at SS, worst path first. A swap goes back where a hold endpoint at SS, TT or FF falls below the lower of its slack before the round and zero, or where its input capacitance puts a net over its slew or capacitance limit.
      - none, since the flavours share every footprint and pin shape
-   * - 2 (eco/round2.tcl)
-     - sizing, pin swaps and buffering on the paths under 5 ps of setup slack, LVT first and SLVT after, then hold repair with delay cells at a 3 ps margin; new and resized cells are legalised within 4 um across and 1 um up or down while every other cell stays in place
-     - the nets of every touched cell, with the post-route ECO stage's procedures (flow/eco_route.tcl)
-   * - 3 (eco/round3.tcl)
-     - threshold swaps of registers and cells on the paths under 3 ps of setup slack at SS, tried one at a time and kept where they lower the shortfall against that margin, then hold repair with HB delay cells only at a 2 ps margin, with scan_en and scan_mode free
-     - the nets of new cells and the nets whose pins changed; swapped cells and rewired registers keep their wires
+
+On the base of the repaired RTL one round closes 890 ps, and the revision is that round. Earlier bases needed two more rounds, with sizing, pin swaps and hold repair routed by the held route, and register swaps (runs/eco_rounds.rst). On p13 the sizing round's held route left three corner-spacing markers on M3 after its eight passes, so those rounds were taken out of the chain (runs/p13_port_register_leaf.rst).
 
 scripts/check_eco_round.tcl compares each round's database with its input and counts cells added, removed, resized, swapped, moved and rewired (a pin on another net), with the largest move, against the two bounds. Make then finishes each round's database to a GDS of its own, by the same steps as the revision's final database, and runs the whole sign-off of ``signoff/dapitan_frm_eco.toml`` on it. That run proves the round's netlist equivalent with the synthesis netlist of the frozen RTL, compares it with the RTL, checks the frozen items against the base's copy, and checks timing and layout again. The last round's run is the revision's sign-off. A round before the last may still miss setup at 890 ps, so its verdict is recorded together with the checks that did not pass, and make stops only where a run could not complete. A table of the rounds is generated from each round's check, log and sign-off report, with the instances touched, setup WNS and TNS at SS, hold WNS, SLVT share, the equivalence results and the verdict. The rounds and their figures are recorded in runs/.
 

@@ -606,7 +606,7 @@ The database is changed in rounds, each a script in eco/ that make runs on a cop
      - LVT to SLVT on the worst path of every failing endpoint at SS, worst path first. A swap goes back where a hold endpoint at SS, TT or FF falls below the lower of its slack before the round and zero, or where its input capacitance puts a net over its slew or capacitance limit.
      - none, since the flavours share every footprint and pin shape
 
-On the base of the repaired RTL one round closes 890 ps, and the revision is that round. Earlier bases needed two more rounds, with sizing, pin swaps and hold repair routed by the held route, and register swaps (runs/eco_rounds.rst). On p13 the sizing round's held route left three corner-spacing markers on M3 after its eight passes, so those rounds were taken out of the chain (runs/p13_port_register_leaf.rst).
+On the base of the repaired RTL one round closes 890 ps, and the revision is that round. Earlier bases needed two more rounds, with sizing, pin swaps and hold repair routed by the held route, and register swaps (runs/eco_rounds.rst). On p13 the sizing round's held route left three corner-spacing markers on M3 after its eight passes, so those rounds were taken out of the chain. Their scripts stay in eco/retired/ and run at commit f6e0f6e (runs/p13_port_register_leaf.rst).
 
 scripts/check_eco_round.tcl compares each round's database with its input and counts cells added, removed, resized, swapped, moved and rewired (a pin on another net), with the largest move, against the two bounds. Make then finishes each round's database to a GDS of its own, by the same steps as the revision's final database, and runs the whole sign-off of ``signoff/dapitan_frm_eco.toml`` on it. That run proves the round's netlist equivalent with the synthesis netlist of the frozen RTL, compares it with the RTL, checks the frozen items against the base's copy, and checks timing and layout again. The last round's run is the revision's sign-off. A round before the last may still miss setup at 890 ps, so its verdict is recorded together with the checks that did not pass, and make stops only where a run could not complete. A table of the rounds is generated from each round's check, log and sign-off report, with the instances touched, setup WNS and TNS at SS, hold WNS, SLVT share, the equivalence results and the verdict. The rounds and their figures are recorded in runs/.
 

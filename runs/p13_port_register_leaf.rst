@@ -119,3 +119,97 @@ p12's (and p11's).
      - 1.3 GB
 
 The base took 2 h 20 min from the clock tree stage to GDS.
+
+Sign-off
+--------
+
+The whole sign-off run with ``--record`` (``make signoff-base``, beside ECO round 1, the first try of
+round 2 and round 1's sign-off, 36 minutes) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dapitan_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p12
+     - p13
+   * - setup WNS in ``func`` at SS, TT, FF (ps), TNS 0
+     - +19.87, +142.89, +204.13
+     - +10.87, +145.85, +210.02 (SS: ``host_tx_ready`` to ``u_c2h_tx.replay_write_data[411]_reg``)
+   * - hold WNS at SS, TT, FF (ps), both modes
+     - +12.87, +9.33, +3.28
+     - +2.89, +5.27, +3.13 (SS: ``scan_in[3]`` to ``u_c2h_tx.entry_0[253]_reg/SI``)
+   * - worst clock slew at TT
+     - 27.2 ps
+     - 26.9 ps
+   * - sign-off's port-register skew, SS, TT, FF (at most 46.25 ps)
+     - 41.3, 38.4, 36.5 ps
+     - 38.9, 36.4, 34.7 ps (``u_core_rst.release_last_reg``)
+   * - static IR drop, VDD and VSS
+     - 1.62% (11.3 mV), 1.76% (12.3 mV)
+     - 1.62% (11.3 mV), 1.76% (12.3 mV)
+   * - power on the workload, TT
+     - 185.6 mW
+     - 185.6 mW
+   * - DRC markers in the 17 rules that stock blocks break too (not judged)
+     - 102,308
+     - 102,391
+   * - nets, routing and LVS
+     - 0 opens, shorts or violations in 98,802 nets
+     - 0 opens, shorts or violations in 98,906 nets
+   * - worst data slew, capacitance
+     - 296.2 ps, 20.5 fF
+     - 286.7 ps (at most 320), 20.4 fF (at most 23.04)
+   * - registers against the RTL
+     - 12,242 of 12,436 proved, the rest by random runs
+     - 12,242 of 12,436 proved, the rest by 64 random runs of 20,000 cycles, no difference
+
+Equivalence with the synthesis netlist (12,429 registers), the frozen check against the base without spares,
+gate-level simulation of both netlists from every start, bench, coverage and mutants pass as in p12.
+
+The project's clock-tree check on sign-off's parasitics, run by hand on p13's final database before
+``make check-clock-tree``, passes at every corner:
+
+.. code-block:: text
+
+   late_port_deviation_ps 20.6   (SS, u_c2h_rx.beat_data[1]_reg)
+   late_port_deviation_ps 15.6   (TT)
+   late_port_deviation_ps 12.7   (FF)
+   check_clock_tree: PASS
+
+ECO revision at 890 ps
+----------------------
+
+Round 1 (``make eco-revision``, 7.6 minutes, 7.1 GB) swapped 136 LVT cells to SLVT on the failing paths at SS
+and took setup at 890 ps from -20.45 ps (TNS -115.5 ps, 14 endpoints) to +0.83 ps on its own extraction, with
+hold unchanged at +3.44, +5.84 and +3.13 ps. Its check passes: 136 of at most 2,952 instances touched, nothing
+added, resized, moved or rewired. SLVT went from 283 to 419 of 98,377 cells (0.43%). Its whole sign-off as a
+round before the last (``make eco-signoff-round1``, recorded as ``dapitan_frm-eco-round1``) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dapitan_frm-eco-round1: 29 passed
+   setup/func/SS   0.000829 ns (at least 0), _160934_/QN to u_c2h_tx.entry_1[471]_reg/D
+   hold/func/SS    0.002891 ns (at least 0), scan_in[3] to u_c2h_tx.entry_0[253]_reg/SI
+   hold/func/FF    0.003132 ns (at least 0), u_c2h_replay.phase_reg/QN to u_c2h_replay.u_ram_0.u_macro/we_in
+   drop/VDD        1.6596 % (at most 3)
+   drop/VSS        1.8056 % (at most 3)
+
+Round 2 did not finish, twice:
+
+* Its first run stopped in its first ``repair_timing`` with ``RSZ-0074 Failed to build tree from global
+  routes for pin '_160934_/QN' and net '_001382_' ... found route to 3 pins, expected 4``, in the rebuffering
+  move. p12's round 2 had inserted no buffer, so buffering was taken out of the round (commit f6e0f6e).
+* Its second run sized and swapped pins on 31 endpoints (+5.86 ps on estimates) and sent 25 nets to the held
+  route. The markers on the routed nets went 28, 20, 7, 2, 5 and then 1 to 3 through pass 8, with up to 1,284
+  neighbouring nets freed, and the route stopped with ``held route: 3 markers left on the routed nets after 8
+  passes``, all corner spacing on M3 between x = 54 and 62 um and y = 140 and 165 um. The run took 73 minutes.
+
+Round 1 alone meets 890 ps in sign-off, and nothing in the specification asks for more rounds, so rounds 2
+and 3 were taken out of the chain and the revision is round 1's database. Their scripts stay in eco/retired/,
+outside the build, and run as eco/round2.tcl and eco/round3.tcl at commit f6e0f6e. The held route's convergence in crowded M3 stays open.

@@ -2,17 +2,17 @@
 
 `dapitan_frm` is a flat ASAP7 block that re-frames a PCIe 6 / CXL 256-byte flit link inside a four-port x4 long-reach cable retimer, one instance per port. It terminates the data link layer on the host hop (west edge) and on the cable hop (east edge), each with its own sequence space, ack/NAK and replay, so the cable's round trip never reaches the host's replay timer. Each direction has a receiver with a CRC-64 check, a 32-flit holding buffer (8 x fakeram7_128x64), a transmitter that rewrites the DLP bytes and updates the CRC incrementally, and a 64-flit replay buffer (4 x fakeram_256x128). Configuration and counters are reached over AHB-Lite on the fabric clock. The base revision closes at 925 ps, and an ECO revision at 890 ps follows by timing ECO on the base's routed database.
 
-![floorplan of run p12, the base with spare cells from the repaired RTL](runs/floorplan_p12.png)
+![floorplan of run p13, the base with spare cells from the repaired RTL](runs/floorplan_p13.png)
 
-The picture is drawn from run p12's final DEF (runs/p12_sram_clock_leaves.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
+The picture is drawn from run p13's final DEF (runs/p13_port_register_leaf.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). The base has been laid out again from this RTL, first as run p11, whose sign-off failed on clock slew alone, and then from the clock tree stage as run p12, with a leaf buffer of its own for each SRAM clock pin: p12's whole sign-off run ends in SIGNOFF PASS at 925 ps (below). The ECO revision of this RTL is not finished: round 1 on p12 is signed off whole at 890 ps (SIGNOFF PASS), round 2 left -8.32 ps on its own extraction after its route, and round 3 stopped in make's route step, which had no net to route after threshold swaps alone; that step is mended at this commit, and round 3 and the sign-offs after round 1 are still to run (Open).
+The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). The base has been laid out again from this RTL, first as run p11, whose sign-off failed on clock slew alone, then from the clock tree stage as run p12, with a leaf buffer of its own for each SRAM clock pin, whose sign-off passed but whose own clock-tree check found `u_counters.irq_reg` 33.5 ps from the port registers' mean at SS, and again from the clock tree stage as run p13, in which that register has a leaf of its own. p13's whole sign-off run ends in SIGNOFF PASS at 925 ps and its own checks pass (below). The ECO revision at 890 ps is one round on p13, 136 cells swapped to SLVT, and its whole sign-off run ends in SIGNOFF PASS (below). The sizing and register-swap rounds that earlier bases needed were taken out of the chain, since round 1 alone closes 890 ps and the sizing round's held route did not settle on p13 (Open).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1, which adds spare cells to both revisions and replaces the ECO route (below), is deferred behind the repairs; its spares stage and held route stay in the flow. Its base with spares was signed off at commit d4df88a (SIGNOFF PASS with `--release`, runs/release_1.1.rst) and its ECO revision with spares never was. The table gives release 1.0's signed-off figures and that base with spares beside them.
 
 ## Targets and results
 
-Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p12, the base laid out again from the clock tree stage by `make gds` with this commit's layout scripts (runs/p12_sram_clock_leaves.rst), from its whole `signoff` run with `--record` (recorded in runs/signoff.csv), and from the own checks on it (`check-floorplan`, `check-vt`, `check-spares` with `spare-cases`, `scan-shift`). Its ECO figures come from round 1's whole sign-off run on p12 (`make eco-signoff-round1`, recorded as `dapitan_frm-eco-round1`) and from the rounds' own logs and `scripts/check_eco_round.tcl`.
+Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p13, the base laid out again from the clock tree stage by `make` with this commit's layout scripts (runs/p13_port_register_leaf.rst), from its whole `signoff` run with `--record` (recorded in runs/signoff.csv), and from the own checks on it (`make own-checks` and `make spare-cases`). Its ECO figures come from the revision's whole `signoff` run with `--record` on round 1's database (`make signoff-eco`, recorded as `dapitan_frm-eco`), from the round's own log and `scripts/check_eco_round.tcl`, and from `make eco-own-checks`; the round's record is runs/eco_round_records.rst.
 
 | target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p12 (this commit) | from |
 |---|---|---|---|---|---|
@@ -54,7 +54,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 
 ## Status
 
-At this commit the RTL carries the six repairs above, the base is laid out again from it (run p12) and signed off, and the ECO revision is being rebuilt (Open). Release 1.1, which adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change, is deferred behind the repairs; its parts stay in the flow. What ran for it, on the RTL before the repairs:
+At this commit the RTL carries the six repairs above, the base is laid out again from it (run p13) and signed off, and the ECO revision at 890 ps, one round of threshold swaps on p13, is signed off too. Release 1.1, which adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change, is deferred behind the repairs; its parts stay in the flow. What ran for it, on the RTL before the repairs:
 
 * The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker, in 20 um tiles (5.5 GB where one large box took 26.5 GB), and works round each marker in further passes (see Open).
 * The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). The base with spares is signed off: rebuilt from a clean checkout of commit d4df88a with an empty build folder, its `signoff run --release` ends in SIGNOFF PASS (30 checks passed, lock and the frozen check against release 1.0's base among them, none open), its `--record` run is in runs/signoff.csv, and its own checks pass, the spare check and its failing cases included (runs/release_1.1.rst). Its first sign-off, with a held route that did not yet check its wires, had failed on routing (23 markers) and DRC (7) beside the spares.
@@ -88,16 +88,17 @@ Closed:
 * The base with spares (release 1.1's base revision): rebuilt from a clean checkout of commit d4df88a with an empty build folder, `signoff run --release` passes (30 checks, none open), the `--record` run is in runs/signoff.csv, and the own checks pass on it, the spare check and its failing cases included (runs/release_1.1.rst).
 * The metal-only trial's steps that need no layout (`make trial`): the patched bench fails on the frozen RTL and passes on the patched RTL, the changed register (`u_counters.core_rdata[0]_reg`) is found by proof, refused on a patch that changes nothing and on one that renames a register, and the frozen synthesis netlist with one XNOR2 added is proven against the patched RTL.
 * The base of the repaired RTL at 925 ps (run p12, runs/p12_sram_clock_leaves.rst). p11's sign-off failed on clock slew alone (75.4 ps against 60 ps at TT), because two SRAM clock pins shared a BUFx8 register leaf. The clock tree stage now gives each SRAM clock pin a BUFx4 leaf buffer of its own, fed from the net above the nearest register leaf. p12's worst clock slew in sign-off is 27.2 ps at TT. Its first whole `--record` run passed every check but one: clock slew now passed, and sign-off asked for signoff/pending's slew row to be removed. The row is gone, and the whole run with `--record` on the same database then ended in SIGNOFF PASS (29 passed, none open; runs/signoff.csv); a first repeat had been killed by the kernel for want of memory. The own checks on p12 pass: floorplan, SLVT share, the spare check and its failing cases, and scan-shift simulation of all 16 chains. The spare check had counted a clock-inverter dummy load of the tree as a non-register sink, and now follows the spares stage's rule; a new failing case keeps a driven clock inverter on a spare flop's leaf a failure.
+* The base of the repaired RTL at 925 ps, run p13 (runs/p13_port_register_leaf.rst). On p12 the own clock-tree check, on sign-off's parasitics, failed at SS (+33.5 ps) and TT (+30.4 ps) on `u_counters.irq_reg`, which drives `irq` from the north gap among leaves that all arrive about 33 ps after the port mean; the clock tree stage had left it at +43.2 ps on its estimates because no closer leaf lay within 25 um. The stage now gives such a port register a BUFx4 leaf of its own, fed from the net of its branch that brings it nearest the mean (from `clknet_3_5_0`, -10.7 ps on estimates), and the spares stage never joins that leaf. p13 was laid out from the clock tree stage: its whole `--record` sign-off run ends in SIGNOFF PASS (29 passed, none open; setup +10.87 ps at SS, hold +2.9 ps at SS and +3.1 ps at FF, sign-off's port skew 38.9 ps), and `make own-checks` and `make spare-cases` pass on it, the clock-tree check at 20.6, 15.6 and 12.7 ps at SS, TT and FF. Its hand-off views were written by a clean `make base-views`.
 
 Open:
 
-* On the base p12, `signoff run --release` has not run, the own port-register check (`check-clock-tree`, on sign-off's parasitics) has not run, and the hand-off views were written by `make base-views` in a make that also stopped on a hash file that a second make wrote at the same moment, so they are not confirmed by a clean make. Two makes in one build folder race on the stages' hash files; the sign-off steps of this session ran beside each other.
-* The ECO revision of the repaired RTL is not built. On p12, round 1 swapped 160 cells to SLVT and took setup at 890 ps from -15.13 to +2.43 ps on its own figures (check PASS); its whole sign-off run (`make eco-signoff-round1`, recorded as `dapitan_frm-eco-round1`) ends in SIGNOFF PASS, 29 checks passed and none open: setup +1.6 ps at SS, +121.9 at TT and +183.1 at FF, hold +12.9, +9.3 and +3.3 ps, IR 1.66% and 1.81%, 190.7 mW, with equivalence, the RTL comparison and the frozen check passing. Round 2 resized 3 cells and rewired 6 (9 touched, check PASS) and sent 30 nets through the held route, which settled in five passes in 43.8 minutes at 13.9 GB at most; after its route the round's own extraction reads -8.32 ps at 3 endpoints (TNS -19.6 ps), where it started at +2.43 ps, so round 2 lost timing. Round 3 swapped 4 cells to SLVT, two of them registers (4 touched), in 26 minutes, and then stopped in eco/reroute.tcl with 'no net without wires to route', since a swap leaves every net wired, so make marked round 3 failed. The route step now writes such a database as it is. Run by hand on round 3's globally routed database with the mended step and eco/after.tcl, outside make, round 3 reads +4.53 ps at 890 ps from -8.32, TNS 0, hold unchanged; make has not run it again, so round 3 has no check or sign-off yet. Round 2's sign-off was stopped to leave memory for the base's sign-off (a first repeat of the base's run was killed by the kernel for want of memory beside two ECO sign-offs), and the revision's sign-off, runs/eco_round_records.rst, the ECO revision's own checks and views have not run on p12. On p11 the same rounds gave round 1 at +0.45 ps, whose sign-off failed on the base's clock slew alone, and round 2 at -2.46 ps (runs/p11_repaired_rtl.rst).
+* On the base p13, `signoff run --release` has not run. Two makes in one build folder race on the stages' hash files when they judge the same stage at the same moment, so a second make was started only while the first one ran a recipe that no hash of the second make reads.
+* The sizing round (round 2 of earlier bases) did not finish on p13. Its first run stopped in `repair_timing` with RSZ-0074 in the rebuffering move (a global route that reached 3 of a net's 4 pins); without buffering, its held route of 25 nets still had 3 corner-spacing markers on M3 (x = 54 to 62 um, y = 140 to 165 um) after the 8 passes allowed, with up to 1,284 neighbouring nets freed (runs/p13_port_register_leaf.rst). Round 1 alone meets 890 ps in sign-off, so rounds 2 and 3 were taken out of the chain; their scripts stay in eco/retired/, outside the build and CI, and run as eco/round2.tcl and eco/round3.tcl at commit f6e0f6e. The held route's convergence where M3 is crowded stays open, as on the RTL before the repairs (below). On p12, which p13 replaced, round 1 was signed off whole at +1.6 ps (recorded as `dapitan_frm-eco-round1` before p13's run of the same name), round 2 lost timing in its route (-8.32 ps) and round 3 never ran through make.
 * The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
 * Release 1.1 is deferred and not complete. On the RTL before the repairs its ECO revision with spares was never rebuilt: round 2 left 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried settled there. On p11, round 2's 40 nets settled in five passes with the held route of this commit. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.
-* `make signoff` has not ended from a clean checkout at these scripts: on this machine the base took 155 minutes to GDS at commit d4df88a, against 92 in release 1.0, mostly because the spares stage adds 53 minutes and the detailed route took 45 minutes against 38 (runs/release_1.1.rst). Whether the whole run fits in six hours is open until the ECO rounds settle.
+* `make signoff` has not run from a clean checkout at these scripts. The stage times of p13 and its stages before the clock tree (from p11's build) add up to 2 h 44 min to the base's GDS, with the spares stage at 49 minutes and the detailed route at 48; the ECO round takes 8 minutes and each whole sign-off run about 37, two at a time, so the whole run should take about four hours, which no clean run has confirmed yet.
 * The d4df88a base's sign-off setup slack at SS (+13.85 ps) is 1.7 ps below the spares stage's own figure (+15.59 ps) on the same path, and hold at SS 1.7 ps below the earlier run's; the cause was not traced. The base built at f5eb790 reads +15.53 ps and +7.94 ps in sign-off.
 * Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.

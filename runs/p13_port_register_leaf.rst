@@ -213,3 +213,18 @@ Round 2 did not finish, twice:
 Round 1 alone meets 890 ps in sign-off, and nothing in the specification asks for more rounds, so rounds 2
 and 3 were taken out of the chain and the revision is round 1's database. Their scripts stay in eco/retired/,
 outside the build, and run as eco/round2.tcl and eco/round3.tcl at commit f6e0f6e. The held route's convergence in crowded M3 stays open.
+
+The revision's own whole sign-off with ``--record`` (``make signoff-eco``, on round 1's database finished by
+``make eco-revision``, 35 minutes) passed, and ``make eco-round-records`` wrote runs/eco_round_records.rst
+from it:
+
+.. code-block:: text
+
+   SIGNOFF PASS dapitan_frm-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at 890 ps reads +0.83, +128.1 and +189.0 ps at SS, TT and FF, hold +2.9, +5.3 and +3.1 ps in both
+modes, IR drop 1.66% (VDD) and 1.81% (VSS), and power on the workload 190.8 mW. Equivalence with the synthesis
+netlist, the RTL comparison and the frozen check against the base pass. The revision's own checks pass:
+``make eco-check-vt`` (419 SLVT cells, 0.43%), ``make eco-check-clock-tree`` on the revision's sign-off
+parasitics (20.6, 15.6 and 12.7 ps at SS, TT and FF), ``make eco-scan-shift`` (16 chains) and
+``make eco-check-spares``. ``make eco-views`` wrote its hand-off views.

@@ -17,24 +17,24 @@ dapitan_frm,setup_slack_ns,0.010871
 dapitan_frm,synth_cells,88251
 dapitan_frm,timed_endpoints,55448
 dapitan_frm,wire_length_um,919243
-dapitan_frm-eco,bench_ahb_wait_cycles_max,5
+dapitan_frm-eco,bench_ahb_wait_cycles_max,7
 dapitan_frm-eco,bench_flit_interval_cycles,8
 dapitan_frm-eco,bench_forward_latency_cycles,18
-dapitan_frm-eco,bench_forward_latency_gaps_cycles,20
+dapitan_frm-eco,bench_forward_latency_gaps_cycles,19
 dapitan_frm-eco,bench_forward_latency_gaps_net_cycles,18
-dapitan_frm-eco,cell_area_um2,13961.4
+dapitan_frm-eco,cell_area_um2,14105
 dapitan_frm-eco,core_area_um2,57055
 dapitan_frm-eco,die_area_um2,57582.8
 dapitan_frm-eco,excepted_endpoints,3468
 dapitan_frm-eco,exceptions,20
-dapitan_frm-eco,hold_slack_ns,0.002617
+dapitan_frm-eco,hold_slack_ns,0.002891
 dapitan_frm-eco,max_delays_ns,10.89
 dapitan_frm-eco,period_ns,0.89
-dapitan_frm-eco,power_mw,190.488
-dapitan_frm-eco,setup_slack_ns,0.004144
-dapitan_frm-eco,synth_cells,88962
-dapitan_frm-eco,timed_endpoints,55468
-dapitan_frm-eco,wire_length_um,913620
+dapitan_frm-eco,power_mw,190.775
+dapitan_frm-eco,setup_slack_ns,0.000829
+dapitan_frm-eco,synth_cells,88251
+dapitan_frm-eco,timed_endpoints,55448
+dapitan_frm-eco,wire_length_um,919243
 dapitan_frm-eco-round1,bench_ahb_wait_cycles_max,7
 dapitan_frm-eco-round1,bench_flit_interval_cycles,8
 dapitan_frm-eco-round1,bench_forward_latency_cycles,18

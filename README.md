@@ -14,34 +14,34 @@ Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off
 
 Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p13, the base laid out again from the clock tree stage by `make` with this commit's layout scripts (runs/p13_port_register_leaf.rst), from its whole `signoff` run with `--record` (recorded in runs/signoff.csv), and from the own checks on it (`make own-checks` and `make spare-cases`). Its ECO figures come from the revision's whole `signoff` run with `--record` on round 1's database (`make signoff-eco`, recorded as `dapitan_frm-eco`), from the round's own log and `scripts/check_eco_round.tcl`, and from `make eco-own-checks`; the round's record is runs/eco_round_records.rst.
 
-| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p12 (this commit) | from |
+| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p13 (this commit) | from |
 |---|---|---|---|---|---|
-| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised by the flow (88,251 in sign-off's count); 98,273 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
+| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised by the flow (88,251 in sign-off's count); 98,377 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
 | `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | 48 | 48 | specification, Sizes |
 | throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | 8 cycles | 8 cycles | bench `workload`, sign-off of p10 |
 | forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | 18 gap-free, 20 with gaps | 18 gap-free, 19 with gaps | bench `workload`, sign-off of p10 |
-| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | +19.87 ps at SS in `func` (`u_h2c_rx.last_due_reg` to `u_h2c_rx.contribution[54]_reg`), TNS 0; +142.9 ps at TT, +204.1 ps at FF; `shift` passes | sign-off of p10 |
-| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | +12.9 ps at SS, +9.3 ps at TT, +3.3 ps at FF, in both modes | sign-off of p10 |
-| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | own check not run yet; sign-off's port skew 41.3 ps at SS (at most 46.25) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
+| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | +10.87 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.replay_write_data[411]_reg`), TNS 0; +145.8 ps at TT, +210.0 ps at FF; `shift` passes | sign-off of p10 |
+| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | +2.9 ps at SS, +5.3 ps at TT, +3.1 ps at FF, in both modes | sign-off of p10 |
+| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | base 20.6 ps at SS, 15.6 ps at TT, 12.7 ps at FF; ECO revision the same (sign-off: 38.9 ps at SS against its 46.25 ps, in both) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
 | static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | sign-off of p10 |
-| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | 0.30% (290 of 98,273 cells) | `make check-vt` on p10 |
-| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist (floorplan check); 54.53% placed with the spares | floorplan check on p10 |
+| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | 0.29% (283 of 98,377 cells) | `make check-vt` on p10 |
+| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist (floorplan check); 54.54% placed with the spares | floorplan check on p10 |
 | outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | unchanged (frozen check) | unchanged | sign-off goal `die_area_um2`, floorplan check |
 | bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | sign-off of p10 |
 | coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | 100% lines (702) and 100% branches (339) | sign-off of p10 |
 | mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | sign-off of p10 |
 | equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | 12,429 registers equal to synthesis; 12,242 of 12,436 proved against the RTL, the rest by random runs, no difference | sign-off of p10 |
-| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | no pin over, worst data slew 296.2 ps; clock slew at most 27.2 ps at TT (60 ps allowed); every port that switches has a buffer | sign-off of p10 |
-| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (102,308 markers in 17 rules not judged); LVS clean; 0 in 98,802 nets | sign-off of p10 |
+| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | no pin over, worst data slew 286.7 ps; clock slew at most 26.9 ps at TT (60 ps allowed); every port that switches has a buffer | sign-off of p10 |
+| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (102,391 markers in 17 rules not judged); LVS clean; 0 in 98,906 nets | sign-off of p10 |
 | power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | 185.6 mW | sign-off of p10 |
 | scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | 15 x 823 or 824 and 1 x 74 flops, every chain shifts in simulation | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | round 1: +1.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.replay_write_data[411]_reg`) in its whole sign-off run, TNS 0; +121.9 ps at TT, +183.1 ps at FF (-15.13 ps on the base, rounds' own); round 2: -8.32 ps at 3 endpoints after its route (rounds' own); round 3 by hand outside make: +4.53 ps (rounds' own), not signed off | sign-off of round 3 |
-| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | round 1: +12.9, +9.3, +3.3 ps, in both modes | sign-off of round 3 |
-| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | round 1: 160 swapped to SLVT; round 2: 3 resized, 6 rewired (9 touched), nothing moved (of at most 2,948 and 5 um); check PASS on both; round 3: 4 swapped to SLVT, not checked by make yet | `scripts/check_eco_round.tcl`, PASS on each round |
-| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | round 1: VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | sign-off of round 3 |
-| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | 0.46% after round 1 (450 of 98,273) | `make eco-check-vt` |
-| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | round 1: 190.7 mW | sign-off of round 3 |
-| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | round 1: SIGNOFF PASS (29 passed, none open); the revision (round 3) not finished (Open) | sign-off of round 3 |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | +0.83 ps at SS in `func` (`_160934_/QN` to `u_c2h_tx.entry_1[471]_reg`), TNS 0; +128.1 ps at TT, +189.0 ps at FF; `shift` passes (-20.45 ps on the base before the round, the round's own) | sign-off of round 3 |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | +2.9, +5.3, +3.1 ps, in both modes | sign-off of round 3 |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | one round: 136 swapped to SLVT (0.14%), nothing added, resized, moved or rewired (of at most 2,952 and 5 um); check PASS | `scripts/check_eco_round.tcl`, PASS on each round |
+| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | sign-off of round 3 |
+| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | 0.43% (419 of 98,377) | `make eco-check-vt` |
+| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | 190.8 mW | sign-off of round 3 |
+| ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | sign-off of round 3 |
 
 ## Spare cells and the held route (release 1.1, deferred)
 
@@ -87,12 +87,12 @@ Closed:
 * `base_without_spares.odb`, the eco stage's database filled without spares, rebuilds release 1.0's base byte for byte and is the start of the base's frozen check.
 * The base with spares (release 1.1's base revision): rebuilt from a clean checkout of commit d4df88a with an empty build folder, `signoff run --release` passes (30 checks, none open), the `--record` run is in runs/signoff.csv, and the own checks pass on it, the spare check and its failing cases included (runs/release_1.1.rst).
 * The metal-only trial's steps that need no layout (`make trial`): the patched bench fails on the frozen RTL and passes on the patched RTL, the changed register (`u_counters.core_rdata[0]_reg`) is found by proof, refused on a patch that changes nothing and on one that renames a register, and the frozen synthesis netlist with one XNOR2 added is proven against the patched RTL.
-* The base of the repaired RTL at 925 ps (run p12, runs/p12_sram_clock_leaves.rst). p11's sign-off failed on clock slew alone (75.4 ps against 60 ps at TT), because two SRAM clock pins shared a BUFx8 register leaf. The clock tree stage now gives each SRAM clock pin a BUFx4 leaf buffer of its own, fed from the net above the nearest register leaf. p12's worst clock slew in sign-off is 27.2 ps at TT. Its first whole `--record` run passed every check but one: clock slew now passed, and sign-off asked for signoff/pending's slew row to be removed. The row is gone, and the whole run with `--record` on the same database then ended in SIGNOFF PASS (29 passed, none open; runs/signoff.csv); a first repeat had been killed by the kernel for want of memory. The own checks on p12 pass: floorplan, SLVT share, the spare check and its failing cases, and scan-shift simulation of all 16 chains. The spare check had counted a clock-inverter dummy load of the tree as a non-register sink, and now follows the spares stage's rule; a new failing case keeps a driven clock inverter on a spare flop's leaf a failure.
+* Run p12, the base that p13 replaced (runs/p12_sram_clock_leaves.rst). p11's sign-off failed on clock slew alone (75.4 ps against 60 ps at TT), because two SRAM clock pins shared a BUFx8 register leaf. The clock tree stage now gives each SRAM clock pin a BUFx4 leaf buffer of its own, fed from the net above the nearest register leaf. p12's worst clock slew in sign-off is 27.2 ps at TT. Its first whole `--record` run passed every check but one: clock slew now passed, and sign-off asked for signoff/pending's slew row to be removed. The row is gone, and the whole run with `--record` on the same database then ended in SIGNOFF PASS (29 passed, none open; runs/signoff.csv); a first repeat had been killed by the kernel for want of memory. The own checks on p12 pass: floorplan, SLVT share, the spare check and its failing cases, and scan-shift simulation of all 16 chains. The spare check had counted a clock-inverter dummy load of the tree as a non-register sink, and now follows the spares stage's rule; a new failing case keeps a driven clock inverter on a spare flop's leaf a failure.
 * The base of the repaired RTL at 925 ps, run p13 (runs/p13_port_register_leaf.rst). On p12 the own clock-tree check, on sign-off's parasitics, failed at SS (+33.5 ps) and TT (+30.4 ps) on `u_counters.irq_reg`, which drives `irq` from the north gap among leaves that all arrive about 33 ps after the port mean; the clock tree stage had left it at +43.2 ps on its estimates because no closer leaf lay within 25 um. The stage now gives such a port register a BUFx4 leaf of its own, fed from the net of its branch that brings it nearest the mean (from `clknet_3_5_0`, -10.7 ps on estimates), and the spares stage never joins that leaf. p13 was laid out from the clock tree stage: its whole `--record` sign-off run ends in SIGNOFF PASS (29 passed, none open; setup +10.87 ps at SS, hold +2.9 ps at SS and +3.1 ps at FF, sign-off's port skew 38.9 ps), and `make own-checks` and `make spare-cases` pass on it, the clock-tree check at 20.6, 15.6 and 12.7 ps at SS, TT and FF. Its hand-off views were written by a clean `make base-views`.
 
 Open:
 
-* On the base p13, `signoff run --release` has not run. Two makes in one build folder race on the stages' hash files when they judge the same stage at the same moment, so a second make was started only while the first one ran a recipe that no hash of the second make reads.
+* `signoff run --release` has not run on p13 or on its ECO revision. Two makes in one build folder race on the stages' hash files when both judge the same stage at once; the second makes of this build were started only while the first ran a recipe whose inputs the second does not judge.
 * The sizing round (round 2 of earlier bases) did not finish on p13. Its first run stopped in `repair_timing` with RSZ-0074 in the rebuffering move (a global route that reached 3 of a net's 4 pins); without buffering, its held route of 25 nets still had 3 corner-spacing markers on M3 (x = 54 to 62 um, y = 140 to 165 um) after the 8 passes allowed, with up to 1,284 neighbouring nets freed (runs/p13_port_register_leaf.rst). Round 1 alone meets 890 ps in sign-off, so rounds 2 and 3 were taken out of the chain; their scripts stay in eco/retired/, outside the build and CI, and run as eco/round2.tcl and eco/round3.tcl at commit f6e0f6e. The held route's convergence where M3 is crowded stays open, as on the RTL before the repairs (below). On p12, which p13 replaced, round 1 was signed off whole at +1.6 ps (recorded as `dapitan_frm-eco-round1` before p13's run of the same name), round 2 lost timing in its route (-8.32 ps) and round 3 never ran through make.
 * The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
 * Release 1.1 is deferred and not complete. On the RTL before the repairs its ECO revision with spares was never rebuilt: round 2 left 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried settled there. On p11, round 2's 40 nets settled in five passes with the held route of this commit. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.

@@ -171,7 +171,7 @@ after global routing, with propagated clocks, SS for setup and the worst of SS, 
      - 0 router markers; DRC clean on 120 of 600 windows
      - 14,105 (sign-off)
    * - ECO revision on p13
-     - round 1: 136 cells to SLVT, check PASS; REVISION_STATUS; the sizing round twice did not finish (RSZ-0074, then 3 held-route markers after 8 passes) and was taken out with round 3
+     - round 1: 136 cells to SLVT, check PASS; the revision is that round, its whole sign-off SIGNOFF PASS (29 passed) at 890 ps; the sizing round twice did not finish (RSZ-0074, then 3 held-route markers after 8 passes) and was taken out with round 3
      - +0.8 at SS, 890 ps (sign-off)
      - 0
      - +2.9 at SS (sign-off)

@@ -228,3 +228,7 @@ netlist, the RTL comparison and the frozen check against the base pass. The revi
 ``make eco-check-vt`` (419 SLVT cells, 0.43%), ``make eco-check-clock-tree`` on the revision's sign-off
 parasitics (20.6, 15.6 and 12.7 ps at SS, TT and FF), ``make eco-scan-shift`` (16 chains) and
 ``make eco-check-spares``. ``make eco-views`` wrote its hand-off views.
+
+``signoff run --release`` ran on both configurations in this working copy on the same databases, after the
+``--record`` runs: SIGNOFF PASS on ``dapitan_frm`` (30 passed) and on ``dapitan_frm-eco`` (30 passed), the
+record check among them, none open.

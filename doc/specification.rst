@@ -126,7 +126,7 @@ Ack hold-back slows the far end but cannot stop it. The holding buffer has 32 sl
 Transmit rules
 --------------
 
-Every slot of 8 accepted beats carries a replayed, a new or a NOP flit, in that priority. The first slot of a session is decided in the session's first cycle and carries a NOP flit, whose beat 0 is shown in the next cycle. Where a flit of the previous session is still under way on the port, the first slot follows that flit's beat 7. A slot stretches by one cycle for each cycle in which ``tx_ready`` is low. The choice for a slot (a replay and which flit, a new flit, or a NOP) and the in-flight check are made when the slot's read-ahead starts, one slot before it. A slot whose choice an ack, NAK or replay timer changes after that carries a NOP flit, or the flit of the new choice when its first beats have been read ahead by the slot boundary, and the new choice applies from the following slot. The commit at the slot boundary can likewise only turn a new flit into a NOP. No flit is therefore sent that the state at its boundary no longer calls for, at the cost of at most one NOP slot for each such change.
+Every slot of 8 accepted beats carries a replayed, a new or a NOP flit, in that priority. The first slot of a session is decided in the session's first cycle and carries a NOP flit, whose beat 0 is shown in the next cycle. Where a flit of the previous session is still under way on the port, the first slot follows that flit's beat 7 and is chosen as any other slot. A slot stretches by one cycle for each cycle in which ``tx_ready`` is low. The choice for a slot (a replay and which flit, a new flit, or a NOP) and the in-flight check are made when the slot's read-ahead starts, one slot before it. A slot whose choice an ack, NAK or replay timer changes after that carries a NOP flit, or the flit of the new choice when its first beats have been read ahead by the slot boundary, and the new choice applies from the following slot. The commit at the slot boundary can likewise only turn a new flit into a NOP. No flit is therefore sent that the state at its boundary no longer calls for, at the cost of at most one NOP slot for each such change.
 
 * A new flit is the oldest committed flit of the holding buffer. It takes the hop's next transmit sequence number, is written with its new DLP bytes and CRC into the replay buffer at slot (sequence number mod 64), enters the in-flight table, and frees its holding-buffer slot two cycles after the read of its last beat pair, during the flit's slot.
 * No new flit is sent while ``IN_FLIGHT_ENTRIES`` flits are outstanding.

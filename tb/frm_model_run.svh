@@ -723,4 +723,73 @@
       reg_read(A_IRQ_STATUS, d);
       if (d[4] == model_bad) fail($sformatf("model: stray beat: IRQ_STATUS %03h, expected bit 4", d));
     end
+
+    // beat 7 of a flit cut by a restart, first in the next session
+    // discarded without a count, as is every beat before the first sof of a session
+    for (int port = 0; port < 2; port++) begin
+      string rx = port == HOST ? "host_rx" : "cable_rx";
+      string tx = port == HOST ? "host_tx" : "cable_tx";
+      int other = 1 - port;
+      manual_t cut;
+      manual_t tail;
+      logic [31:0] count_old [10];
+      logic [31:0] count_new [10];
+      logic [31:0] irq_before;
+      logic [31:0] irq_after;
+      string names [10] = '{"stored", "rx_errors", "duplicates", "full_drops", "nak_events", "naks_replayed",
+                            "replays", "timer_replays", "new_sent", "dllp_drops"};
+      string acks;
+      string moved = "";
+      string seen;
+      int from;
+      int t = 0;
+      model_session();
+      cut = model_flit(1, CMD_EXPLICIT, 1, 'h101, 7);
+      tail = cut;
+      tail.f = cut.f >> (256 * 7);
+      tail.len = 1;
+      tail.stray = 1;
+      model_send(port, cut);
+      wait_core(10);
+      force_down[other] = 1;
+      while ((status_host[0] || status_cable[0]) && t < 100) begin
+        @(posedge core_clk);
+        t++;
+      end
+      if (t >= 100) fail($sformatf("model: beat 7 after a restart on %s: the session did not end", rx));
+      t = 0;
+      while (!(status_host[0] && status_cable[0]) && t < 2000) begin
+        @(posedge core_clk);
+        t++;
+      end
+      if (t >= 2000) fail($sformatf("model: beat 7 after a restart on %s: no new session", rx));
+      wait_core(20);
+      for (int c = 0; c < 10; c++) reg_read(cnt_addr(port, c), count_old[c]);
+      reg_read(A_IRQ_STATUS, irq_before);
+      from = model_count(port);
+      model_send(port, tail);
+      wait_core(40);
+      for (int c = 0; c < 10; c++) begin
+        reg_read(cnt_addr(port, c), count_new[c]);
+        if (count_new[c] !== count_old[c]) moved = {moved, $sformatf(" %s from %0d to %0d", names[c], count_old[c], count_new[c])};
+      end
+      reg_read(A_IRQ_STATUS, irq_after);
+      if (irq_after !== irq_before) moved = {moved, $sformatf(" IRQ_STATUS from %03h to %03h", irq_before, irq_after)};
+      acks = model_acks(port, from);
+      if (acks != "A0") moved = {moved, $sformatf(" %s sends %s", tx, acks)};
+      if ((moved == "") == model_bad)
+        fail($sformatf("model: beat 7 after a restart on %s:%s, expected no count and A0 alone on %s", rx,
+                       moved == "" ? " nothing changed" : moved, tx));
+      else note($sformatf("model: beat 7 after a restart on %s: %s sends %s, no counter or IRQ_STATUS bit changed", rx,
+                          tx, acks));
+      model_send(port, model_flit(1, CMD_EXPLICIT, 1, 'h101));
+      model_send(port, model_flit(1, CMD_ACK, 0, 'h102));
+      model_wait_id(other, 'h102);
+      wait_core(20);
+      seen = model_payloads(other, 0);
+      if (seen != "E1/101 2/102")
+        fail($sformatf("model: beat 7 after a restart on %s: %s sends %s, expected E1/101 2/102", rx,
+                       other == HOST ? "host_tx" : "cable_tx", seen));
+      reg_check(cnt_addr(port, C_STORED), count_old[C_STORED] + 2, $sformatf("model: beat 7 after a restart on %s, stored flits", rx));
+    end
   endtask

@@ -11,7 +11,6 @@ all: place
 
 -include flow/flow.mk
 -include eco/eco.mk
--include eco/trial.mk
 
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }

@@ -175,4 +175,4 @@ Spare cells and metal-only changes
 
 Both revisions carry the same 1,008 spare cells in the same places: 48 clusters on a lattice of 6 by 8 over the core, each with two INVx2, BUFx4, NAND2x1, NOR2x1, XOR2x1 and SDFHx1, one AOI21x1, OAI21x1, AOI22x1, OAI22x1 and XNOR2x1, a 2:1 mux built as an AO22x1 with an INVx1 on the select, and a TIEHIx1 and a TIELOx1, all LVT (dapitan_frm specification, Spare cells). Their names start with ``spare_``. Every spare input is on its cluster's tie net, driven by the cluster's TIELO, every output is open, and each spare flop's clock is on a nearby ungated ``core_clk`` leaf. The spares are dont_touch, are on no scan chain, and stand in the netlists like any other cell. ``make check-spares`` and ``make eco-check-spares`` report them by kind and give the largest distance from any site to a spare of each kind.
 
-A late logic fix is made in metal only, on either revision's final database. The frozen logic stays as it is, and only the changed term is added from the spares nearest the register whose next state changes. No instance is added, moved, resized or removed, and a gate that falls dead stays in place with its inputs tied. The changed nets alone are routed, with every other net held (the held ECO route of flow/eco_route.tcl), so the base layers and the clock tree's wiring stay as signed off. The router's checker then runs over the new wires against the held ones, and a regular signal net that it finds beside a corner-spacing or end-of-line marker is released and routed again with the changed net; clock nets and supply nets are never redrawn, and the route names every net that it released. The flow is in eco/trial.mk and eco/trial/: the RTL and bench patches, the list of registers whose next state changes, the patched synthesis netlist against which equivalence is proven, the edit of the database, and a sign-off configuration whose ``[frozen]`` table keeps the base layers and names the metal layers that the change left as they were. It was tried on one change, the ``ID`` register's revision field one up; the trial is not a released revision.
+A late logic fix is made in metal only, on either revision's final database. The frozen logic stays as it is, and only the changed term is added from the spares nearest the register whose next state changes. No instance is added, moved, resized or removed, and a gate that falls dead stays in place with its inputs tied. The changed nets alone are routed, with every other net held (the held ECO route of flow/eco_route.tcl), so the base layers and the clock tree's wiring stay as signed off. The router's checker then runs over the new wires against the held ones, and a regular signal net that it finds beside a corner-spacing or end-of-line marker is released and routed again with the changed net; clock nets and supply nets are never redrawn, and the route names every net that it released. The flow is in eco/retired/trial.mk and eco/retired/trial/, outside the build and CI, and runs at commit 0a9bdaf, where the Makefile includes it: the RTL and bench patches, the list of registers whose next state changes, the patched synthesis netlist against which equivalence is proven, the edit of the database, and a sign-off configuration whose ``[frozen]`` table keeps the base layers and names the metal layers that the change left as they were. It was tried on one change, the ``ID`` register's revision field one up; the trial is not a released revision.

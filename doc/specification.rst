@@ -149,7 +149,7 @@ Replays that start in a row from the same sequence number without ack progress a
 DLLP forwarding
 ~~~~~~~~~~~~~~~
 
-The DLLP of every good flit, NOP flits and dropped duplicates included, enters a queue of 4 entries of its direction, and goes out in the next flit of any kind on the other hop. Flow-control credits therefore cross the block even when one direction carries only NOP flits. With the queue full the oldest entry is dropped and counted. An UpdateFC carries an absolute credit limit, so the next one restores what a dropped one held. Other DLLPs are end-point traffic, and a dropped one is repeated by its sender.
+The DLLP of every good flit, NOP flits and dropped duplicates included, enters a queue of 4 entries of its direction, and goes out in the next flit of any kind on the other hop. Flow-control credits therefore cross the block even when one direction carries only NOP flits. With the queue full the oldest entry is dropped and counted. A transmitted flit takes the DLLP at the head of the queue in the cycle after the edge that loads its beat 0, and removes it from the queue at the end of that cycle. An UpdateFC carries an absolute credit limit, so the next one restores what a dropped one held. Other DLLPs are end-point traffic, and a dropped one is repeated by its sender.
 
 Link sessions
 -------------

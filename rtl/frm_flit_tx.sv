@@ -104,7 +104,6 @@ module frm_flit_tx
   logic [9:0]   own_seq;
   logic [9:0]   seq_field;
   logic [1:0]   replay_cmd;
-  logic [47:0]  dlp_next;
   logic [47:0]  dlp_new;
   logic [47:0]  dlp_old;
   logic [47:0]  dlp_delta;
@@ -113,6 +112,7 @@ module frm_flit_tx
   logic [63:0]  crc_new;
   logic [63:0]  crc_field;
   logic         replay_pending;
+  logic         dllp_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,16 +182,21 @@ module frm_flit_tx
   assign own_seq = start_new ? tx_next_seq : reader_seq;
   assign seq_field = explicit ? own_seq : tx_ack_seq;
   assign replay_cmd = explicit ? 2'd0 : tx_ack_cmd;
-  assign dlp_next[9:0] = seq_field;
-  assign dlp_next[11:10] = replay_cmd;
-  assign dlp_next[13:12] = dllp_valid ? dllp_type : 2'd0;
-  assign dlp_next[14] = start_flit;
-  assign dlp_next[15] = 1'b0;
-  assign dlp_next[47:16] = dllp_valid ? dllp_data : 32'd0;
+
+  // the dllp is taken from the queue head one cycle after the start, and popped at that same edge, so a
+  // push that meets the take sees the pop. An empty queue shows type 0 and zero bytes.
+  assign dllp_pop = dllp_take & dllp_valid;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      dlp_new <= dlp_next;
+      dlp_new[9:0] <= seq_field;
+      dlp_new[11:10] <= replay_cmd;
+      dlp_new[14] <= start_flit;
+      dlp_new[15] <= 1'b0;
+    end
+    if (dllp_take) begin
+      dlp_new[13:12] <= dllp_type;
+      dlp_new[47:16] <= dllp_data;
     end
     if (start_flit) begin
       tx_sent_seq <= own_seq;
@@ -203,13 +208,13 @@ module frm_flit_tx
       tx_sent_replay <= 1'b0;
       tx_sent_new <= 1'b0;
       tx_dlp_taken <= 1'b0;
-      dllp_pop <= 1'b0;
+      dllp_take <= 1'b0;
       take <= 1'b0;
     end else begin
       tx_sent_replay <= start_replay;
       tx_sent_new <= start_new;
       tx_dlp_taken <= start & ~explicit;
-      dllp_pop <= start & dllp_valid;
+      dllp_take <= start;
       take <= start_new;
     end
   end

@@ -478,6 +478,7 @@ module dapitan_frm_tb;
       lose_seq[h] = -1;
       ack_freeze[h] = 0;
       nop_only_dllp[h] = 0;
+      dllp_flits[h] = 0;
       ready_force[h] = -1;
     end
   endtask

@@ -350,11 +350,12 @@ module frm_partner
       ack_frozen = seq_add(rx_next, 1023);
     end else if (!ack_freeze[HOP]) frozen = 0;
 
-    if (chance(dllp_permille[HOP]) || (nop_only_dllp[HOP] && chance(900))) begin
+    if (chance(dllp_permille[HOP]) || (nop_only_dllp[HOP] && chance(900)) || dllp_flits[HOP] > 0) begin
       dtype = 1 + rnd(3);
       dllp = {4'(HOP + 1), 28'(dllp_count)};
       dllp_count++;
     end
+    if (dllp_flits[HOP] > 0) dllp_flits[HOP]--;
 
     if (chance(crc_err_permille[HOP])) err = 1;
     else if (chance(uncorr_permille[HOP])) err = 2;

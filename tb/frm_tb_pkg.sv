@@ -163,6 +163,7 @@ package frm_tb_pkg;
   bit inject_ahead [2] = '{0, 0};
   bit inject_explicit [2] = '{0, 0};
   bit nop_only_dllp [2] = '{0, 0};
+  int dllp_flits [2] = '{0, 0};
   int ready_force [2] = '{-1, -1};
   int ready_low_beat [2] = '{-1, -1};
   int ready_low_len [2] = '{0, 0};
@@ -300,12 +301,15 @@ package frm_tb_pkg;
   dl_entry_t dl_q [2][$];
   int dl_skipped [2] = '{0, 0};
   int dl_lost [2] = '{0, 0};
+  logic [33:0] dl_sent_log [2][$];
+  logic [33:0] dl_seen_log [2][$];
 
   function automatic void dl_push(int dir, int dtype, logic [31:0] dllp);
     dl_entry_t e;
     e.v = {2'(dtype), dllp};
     e.may_lose = 0;
     dl_q[dir].push_back(e);
+    dl_sent_log[dir].push_back(e.v);
     dllp_sent[dir]++;
   endfunction
 
@@ -323,6 +327,7 @@ package frm_tb_pkg;
 
   function automatic void dl_deliver(int dir, int dtype, logic [31:0] dllp);
     int at = -1;
+    dl_seen_log[dir].push_back({2'(dtype), dllp});
     foreach (dl_q[dir][i])
       if (dl_q[dir][i].v == {2'(dtype), dllp}) begin
         at = i;

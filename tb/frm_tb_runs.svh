@@ -772,6 +772,79 @@
     print_figures();
   endtask
 
+  function automatic string dllp_names(logic [33:0] list [$], logic [33:0] sent [$]);
+    string s = "";
+    foreach (list[i]) begin
+      string name = $sformatf("%0d:%08h", list[i][33:32], list[i][31:0]);
+      foreach (sent[j])
+        if (sent[j] == list[i]) begin
+          name = $sformatf("%c", "A" + j);
+          break;
+        end
+      s = s == "" ? name : {s, " ", name};
+    end
+    return s == "" ? "none" : s;
+  endfunction
+
+  // ten DLLPs A to J into the queue of src, with the other port stalled after beat 3 of a flit and released
+  // delay cycles after J was sent
+  task automatic dllp_queue_meet(int src, int delay, output int dropped);
+    int stalled = 1 - src;
+    string dir = src == CABLE ? "c2h" : "h2c";
+    string port = stalled == HOST ? "host_tx" : "cable_tx";
+    logic [31:0] count0;
+    logic [31:0] count1;
+    logic [31:0] st;
+    logic [33:0] sent [$];
+    logic [33:0] seen [$];
+    logic [33:0] expected [$];
+    string wrong = "";
+
+    reg_read(cnt_addr(src, C_DLLP_DROPS), count0);
+    reg_write(A_IRQ_STATUS, 32'h100);
+
+    // ready_force is set before the next edge, so the one-cycle drop after beat 3 lasts until the release
+    ready_low_len[stalled] = 1;
+    ready_low_beat[stalled] = 3;
+    wait (ready_low_beat[stalled] == -1);
+    ready_force[stalled] = 0;
+    dl_sent_log[src].delete();
+    dl_seen_log[src].delete();
+
+    dllp_flits[src] = 10;
+    wait (dllp_flits[src] == 0);
+    wait_core(delay);
+    ready_force[stalled] = -1;
+    wait_core(80 + wire_delay[stalled]);
+
+    reg_read(cnt_addr(src, C_DLLP_DROPS), count1);
+    reg_read(A_IRQ_STATUS, st);
+    dropped = count1 - count0;
+    sent = dl_sent_log[src];
+    seen = dl_seen_log[src];
+    if (sent.size() != 10) begin
+      fail($sformatf("credits: %s, %0d DLLPs sent into the stalled queue instead of 10", dir, sent.size()));
+      return;
+    end
+
+    // the dropped ones are the oldest, and every other one goes out in order
+    foreach (sent[j]) begin
+      string name = $sformatf("%c", "A" + j);
+      bit out = sent[j] inside {seen};
+      if (j < dropped && out) wrong = {wrong, ", ", name, " went out although counted as dropped"};
+      if (j >= dropped) begin
+        expected.push_back(sent[j]);
+        if (!out) wrong = {wrong, ", ", name, " was lost without being counted"};
+      end
+    end
+    if (dropped < 5 || dropped > 6 || seen != expected)
+      fail($sformatf("credits: %s, %s released %0d cycles after DLLP J was sent: %s carried %s with %0d counted as dropped%s",
+                     dir, port, delay, port, dllp_names(seen, sent), dropped, wrong));
+    if (!st[8]) fail($sformatf("credits: %s, IRQ_STATUS %03h lacks the DLLP drop bit after %0d drops", dir, st, dropped));
+    if (trace_on) note($sformatf("credits: %s, release after %0d cycles: %s with %0d dropped", dir, delay,
+                                 dllp_names(seen, sent), dropped));
+  endtask
+
   // dllps carried back in nop flits of the idle direction
   task automatic run_credits();
     logic [31:0] d;
@@ -808,6 +881,27 @@
     note($sformatf("credits: DLLPs sent %0d/%0d, seen %0d/%0d, dropped %0d/%0d", dllp_sent[0], dllp_sent[1],
                    dllp_seen[0], dllp_seen[1], dl_skipped[0], dl_skipped[1]));
     check_counters("credits", 1);
+
+    // the meeting of J with beat 0 lies between a release that drops five and one that drops six, so the
+    // sweep must see both
+    watchdog_cycles = cyc + 15000;
+    for (int src = 0; src < 2; src++) begin
+      string dir = src == CABLE ? "c2h" : "h2c";
+      int first = wire_delay[src];
+      int last = first + 13;
+      int outcome [7] = '{default: 0};
+      for (int delay = first; delay <= last; delay++) begin
+        int dropped;
+        dllp_queue_meet(src, delay, dropped);
+        if (dropped >= 0 && dropped <= 6) outcome[dropped]++;
+      end
+      note($sformatf("credits: %s, %0d releases %0d to %0d cycles after DLLP J was sent, %0d with five DLLPs dropped and %0d with six",
+                     dir, last - first + 1, first, last, outcome[5], outcome[6]));
+      if (outcome[5] == 0 || outcome[6] == 0)
+        fail($sformatf("credits: %s, the releases never crossed the arrival of the tenth DLLP", dir));
+    end
+    drain();
+    check_counters("credits after the queue meetings", 1);
   endtask
 
   // nak train on the cable hop

@@ -409,8 +409,6 @@ Requests that meet
    * - A flit that is not stored and the next flit's beat 0, with no other slot free
      - The slot of the flit that is not stored is free from the cycle after its judgement, 3 cycles after its beat 7 is at the receive pins. A flit whose beat 0 arrives in that cycle or later takes it. A flit that follows without a gap allocates 2 cycles earlier and is dropped as full.
    * - A DLLP arriving at a full DLLP queue
-     - The oldest queued DLLP is dropped and counted, and the new one is queued. An UpdateFC carries an absolute credit limit, so a later one supersedes a dropped one.
-   * - A DLLP arriving at a full DLLP queue while a flit of the other hop starts
-     - A DLLP that enters at the edge that loads the flit's beat 0 drops the oldest entry, which is counted, and the flit carries the entry after it. A DLLP that enters at the next edge, at which the flit removes the head, is queued behind the others and nothing is dropped. No DLLP that is counted as dropped is sent, and only the oldest entry is ever dropped.
+     - The oldest queued DLLP is dropped and counted, and the new one is queued. If a flit of the other hop starts in that cycle, the head is dropped and counted and the flit takes the next entry. A flit that started one cycle earlier takes the head first, so nothing is dropped. An UpdateFC carries an absolute credit limit, so a later one supersedes a dropped one.
    * - Flits in both directions and acks crossing between the hops
      - The two directions are independent except through the translator. An ack or NAK changes the other direction's transmit state at the fourth ``core_clk`` edge after the edge that takes beat 7 of the flit that carries it. A slot whose read-ahead has already started and whose choice the ack or NAK changes carries a NOP flit, or the flit of the new choice when its first beats have been read ahead by the slot boundary, and the new choice applies from the following slot.

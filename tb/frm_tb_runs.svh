@@ -884,11 +884,11 @@
 
     // the meeting of J with beat 0 lies between a release that drops five and one that drops six, so the
     // sweep must see both
-    watchdog_cycles = cyc + 15000;
+    watchdog_cycles = cyc + 17000;
     for (int src = 0; src < 2; src++) begin
       string dir = src == CABLE ? "c2h" : "h2c";
       int first = wire_delay[src];
-      int last = first + 13;
+      int last = first + 15;
       int outcome [7] = '{default: 0};
       for (int delay = first; delay <= last; delay++) begin
         int dropped;

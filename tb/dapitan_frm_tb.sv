@@ -408,10 +408,14 @@ module dapitan_frm_tb;
   end
 
   int fab_low_edges = 0;
+  bit fab_err_first = 0;
   always @(posedge fab_clk) begin
     fab_low_edges = fab_rst_n ? 0 : fab_low_edges + 1;
-    if (fab_low_edges >= 4 && !fab_master_outside && (!ahb_hreadyout || ahb_hresp))
+    // an ERROR response under way gets its second cycle, also one that a power-up state started
+    if (fab_low_edges >= 4 && !fab_master_outside && (!ahb_hreadyout || ahb_hresp) &&
+        !(fab_err_first && ahb_hreadyout && ahb_hresp))
       fail($sformatf("fabric reset: hreadyout %0d hresp %0d, expected idle", ahb_hreadyout, ahb_hresp));
+    fab_err_first = ahb_hresp && !ahb_hreadyout;
   end
 
   // irq follows the enabled status bits, checked after register reads

@@ -6,7 +6,7 @@
 
 The picture is drawn from run p13's final DEF (runs/p13_port_register_leaf.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-The RTL at this commit carries six repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; and a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number. Each has a bench test that failed on the RTL of commit 07442c0 and passes now (doc/verification.rst). The base has been laid out again from this RTL, first as run p11, whose sign-off failed on clock slew alone, then from the clock tree stage as run p12, with a leaf buffer of its own for each SRAM clock pin, whose sign-off passed but whose own clock-tree check found `u_counters.irq_reg` 33.5 ps from the port registers' mean at SS, and again from the clock tree stage as run p13, in which that register has a leaf of its own. p13's whole sign-off run ends in SIGNOFF PASS at 925 ps and its own checks pass (below). The ECO revision at 890 ps is one round on p13, 136 cells swapped to SLVT, and its whole sign-off run ends in SIGNOFF PASS (below). The sizing and register-swap rounds that earlier bases needed were taken out of the chain, since round 1 alone closes 890 ps and the sizing round's held route did not settle on p13 (Open).
+The RTL at this commit carries seven repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number; and a transmitter takes its DLLP from the head of the DLLP queue in the cycle in which it pops it, so a DLLP that reaches the full queue as a flit starts drops only the oldest entry, which the flit then does not carry. Each has a bench test that passes now and failed before its repair, the first six on the RTL of commit 07442c0 and the last on that of commit fec8729 (doc/verification.rst). The base has been laid out again from this RTL, first as run p11, whose sign-off failed on clock slew alone, then from the clock tree stage as run p12, with a leaf buffer of its own for each SRAM clock pin, whose sign-off passed but whose own clock-tree check found `u_counters.irq_reg` 33.5 ps from the port registers' mean at SS, and again from the clock tree stage as run p13, in which that register has a leaf of its own. p13's whole sign-off run ends in SIGNOFF PASS at 925 ps and its own checks pass (below). The ECO revision at 890 ps is one round on p13, 136 cells swapped to SLVT, and its whole sign-off run ends in SIGNOFF PASS (below). The sizing and register-swap rounds that earlier bases needed were taken out of the chain, since round 1 alone closes 890 ps and the sizing round's held route did not settle on p13 (Open).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1, which adds spare cells to both revisions and replaces the ECO route (below), is deferred behind the repairs; its spares stage and held route stay in the flow. Its base with spares was signed off at commit d4df88a (SIGNOFF PASS with `--release`, runs/release_1.1.rst) and its ECO revision with spares never was. The table gives release 1.0's signed-off figures and that base with spares beside them.
 
@@ -50,7 +50,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 * The ECO revision's three rounds start from the base with spares and route with the held route (runs/eco_rounds_spares.rst). With the held route before its check, only the rounds' own nets differed from the base and the clock trunks were unchanged; with the checked route, the rounds have not finished (Open).
 * The base's sign-off configuration has a `[frozen]` table against release 1.0's base (`base_without_spares.odb`, rebuilt by `make base-without-spares`), with the spares, their tie cells and the added clock sinks under `except`.
 * The own spare check (`make check-spares`, `make eco-check-spares`, failing cases by `make spare-cases`), and the scan-shift and floorplan checks leave the spare prefix out.
-* A metal-only ECO flow (eco/trial.mk, eco/trial/, signoff/dapitan_frm_trial.toml), tried on one change, the `ID` register's revision field one up, on the ECO revision (runs/trial_metal_eco.rst). The trial is not a released revision.
+* A metal-only ECO flow (eco/retired/trial.mk, eco/retired/trial/ and eco/retired/dapitan_frm_trial.toml, outside the build and CI, which run at commit 0a9bdaf as eco/trial.mk, eco/trial/ and signoff/dapitan_frm_trial.toml), tried on one change, the `ID` register's revision field one up, on the ECO revision (runs/trial_metal_eco.rst). The trial is not a released revision.
 
 ## Status
 
@@ -86,7 +86,7 @@ Closed:
 * Spare-cell plan in the specification, with the 45 um distance and the timing of a spare at that distance on a median path (runs/spare_distance.rst), design review rows E1 to E5, the `spares` stage, the own spare check (`make check-spares`, `make eco-check-spares`), seen to fail on a database without one cluster, without a scan chain file and without spares (`make spare-cases`), and the scan-shift and floorplan checks leaving the spare prefix out.
 * `base_without_spares.odb`, the eco stage's database filled without spares, rebuilds release 1.0's base byte for byte and is the start of the base's frozen check.
 * The base with spares (release 1.1's base revision): rebuilt from a clean checkout of commit d4df88a with an empty build folder, `signoff run --release` passes (30 checks, none open), the `--record` run is in runs/signoff.csv, and the own checks pass on it, the spare check and its failing cases included (runs/release_1.1.rst).
-* The metal-only trial's steps that need no layout (`make trial`): the patched bench fails on the frozen RTL and passes on the patched RTL, the changed register (`u_counters.core_rdata[0]_reg`) is found by proof, refused on a patch that changes nothing and on one that renames a register, and the frozen synthesis netlist with one XNOR2 added is proven against the patched RTL.
+* The metal-only trial's steps that need no layout (`make trial` at commit 0a9bdaf): the patched bench fails on the frozen RTL and passes on the patched RTL, the changed register (`u_counters.core_rdata[0]_reg`) is found by proof, refused on a patch that changes nothing and on one that renames a register, and the frozen synthesis netlist with one XNOR2 added is proven against the patched RTL.
 * Run p12, the base that p13 replaced (runs/p12_sram_clock_leaves.rst). p11's sign-off failed on clock slew alone (75.4 ps against 60 ps at TT), because two SRAM clock pins shared a BUFx8 register leaf. The clock tree stage now gives each SRAM clock pin a BUFx4 leaf buffer of its own, fed from the net above the nearest register leaf. p12's worst clock slew in sign-off is 27.2 ps at TT. Its first whole `--record` run passed every check but one: clock slew now passed, and sign-off asked for signoff/pending's slew row to be removed. The row is gone, and the whole run with `--record` on the same database then ended in SIGNOFF PASS (29 passed, none open; runs/signoff.csv); a first repeat had been killed by the kernel for want of memory. The own checks on p12 pass: floorplan, SLVT share, the spare check and its failing cases, and scan-shift simulation of all 16 chains. The spare check had counted a clock-inverter dummy load of the tree as a non-register sink, and now follows the spares stage's rule; a new failing case keeps a driven clock inverter on a spare flop's leaf a failure.
 * The base of the repaired RTL at 925 ps, run p13 (runs/p13_port_register_leaf.rst). On p12 the own clock-tree check, on sign-off's parasitics, failed at SS (+33.5 ps) and TT (+30.4 ps) on `u_counters.irq_reg`, which drives `irq` from the north gap among leaves that all arrive about 33 ps after the port mean; the clock tree stage had left it at +43.2 ps on its estimates because no closer leaf lay within 25 um. The stage now gives such a port register a BUFx4 leaf of its own, fed from the net of its branch that brings it nearest the mean (from `clknet_3_5_0`, -10.7 ps on estimates), and the spares stage never joins that leaf. p13 was laid out from the clock tree stage: its whole `--record` sign-off run ends in SIGNOFF PASS (29 passed, none open; setup +10.87 ps at SS, hold +2.9 ps at SS and +3.1 ps at FF, sign-off's port skew 38.9 ps), and `make own-checks` and `make spare-cases` pass on it, the clock-tree check at 20.6, 15.6 and 12.7 ps at SS, TT and FF. Its hand-off views were written by a clean `make base-views`.
 * The ECO revision of the repaired RTL at 890 ps, one round on p13 (runs/p13_port_register_leaf.rst, ECO revision at 890 ps): round 1 swapped 136 cells to SLVT and took setup from -20.45 to +0.83 ps on its own extraction (check PASS, 136 of at most 2,952 instances, nothing moved). Its whole sign-off as a round before the last and the revision's own `make signoff-eco` run with `--record` both end in SIGNOFF PASS (29 passed, none open), with equivalence to the synthesis netlist, the RTL comparison and the frozen check against the base passing. runs/eco_round_records.rst, generated by `make eco-round-records`, gives the round's figures beside its equivalence and sign-off results. `make eco-own-checks` passes (port registers within 20.6 ps of their mean), and `make eco-views` wrote the revision's hand-off views.
@@ -95,7 +95,6 @@ Closed:
 
 Open:
 
-* The `model` run's test of beat 7 after a restart has run on the RTL alone. Gate-level simulation of the synthesis and final netlists, which the table's bench row quotes, last ran in p13's sign-off, before the test was added, and needs p13's build, which this working copy does not hold.
 * Two makes in one build folder race on the stages' hash files when both judge the same stage at once; the second makes of this build were started only while the first ran a recipe whose inputs the second does not judge.
 * The sizing round (round 2 of earlier bases) did not finish on p13. Its first run stopped in `repair_timing` with RSZ-0074 in the rebuffering move (a global route that reached 3 of a net's 4 pins); without buffering, its held route of 25 nets still had 3 corner-spacing markers on M3 (x = 54 to 62 um, y = 140 to 165 um) after the 8 passes allowed, with up to 1,284 neighbouring nets freed (runs/p13_port_register_leaf.rst). Round 1 alone meets 890 ps in sign-off, so rounds 2 and 3 were taken out of the chain; their scripts stay in eco/retired/, outside the build and CI, and run as eco/round2.tcl and eco/round3.tcl at commit f6e0f6e. The held route's convergence where M3 is crowded stays open, as on the RTL before the repairs (below). On p12, which p13 replaced, round 1 was signed off whole at +1.6 ps (recorded as `dapitan_frm-eco-round1` before p13's run of the same name), round 2 lost timing in its route (-8.32 ps) and round 3 never ran through make.
 * The repair stage's `repair_timing -setup -sequence vt_swap` stopped with a segmentation fault in the global router's database callback on p11's routed database. The stage now makes the SLVT swaps itself with `replace_cell` (runs/p11_repaired_rtl.rst).
@@ -125,6 +124,6 @@ The test command, as CI runs it, is:
 
 It runs `make ci`: the reference-model check, a four-state Icarus simulation in which no control output is unknown after reset (`make reset-check`), `signoff` on lock, design, bench, coverage and mutants, the flow from synthesis through the place stage, and then side by side the flow's checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies), the floorplan and scan targets, and `signoff --early` on the placed database.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the whole `signoff` run of the base (build/signoff/full), of every ECO round before the last on its own finished database and GDS (build/signoff/eco_roundN, named `dapitan_frm-eco-roundN`) and of the ECO revision, which is the last round (build/signoff/eco), at most two at a time beside the rounds, then the hand-off views of both and the rounds' record (`make eco-round-records`, runs/eco_round_records.rst, from each round's check, log and sign-off report), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`, `make spares` (the spare cells, between `eco` and `finish`), `make base-without-spares` (the eco stage's database filled without spares, the start of the base's frozen check), `make check-spares` and `make spare-cases` (the spare check and its failing cases), and `make trial` with `make trial-layout`, `trial-gds` and `trial-signoff` (the metal-only trial, eco/trial.mk, which `make signoff` does not build; it last ran at commit 0a9bdaf, on the ECO revision of the RTL before the repairs, and has not run on the repaired RTL). The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log. `make signoff SIGNOFF_FLAGS=--record` also writes every run's figures to runs/signoff.csv. `make eco-record-cases` shows the rounds' record reading two small cases and refusing seven broken ones.
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base's flow, then the ECO rounds by `make eco-revision`), runs the whole `signoff` run of the base (build/signoff/full), of every ECO round before the last on its own finished database and GDS (build/signoff/eco_roundN, named `dapitan_frm-eco-roundN`) and of the ECO revision, which is the last round (build/signoff/eco), at most two at a time beside the rounds, then the hand-off views of both and the rounds' record (`make eco-round-records`, runs/eco_round_records.rst, from each round's check, log and sign-off report), and then the project's own checks (`make own-checks`: `check-floorplan`, `check-vt`, `check-clock-tree`, `scan-shift`, `reset-check`; `make eco-own-checks` on the ECO revision). Other targets: `make model` (protocol models), `make synth`, `make global`, `make place`, `make route`, `make repair` (post-route swaps on extracted parasitics), `make eco` (post-route edits with incremental routing), `make gds`, `make eco-rounds` and `make eco-revision` (the ECO revision's rounds, final database and GDS), `make eco-rerouted` (the nets whose wiring differs between the two revisions' final DEF, by kind; `make rerouted-cases` shows it reading one small case and refusing three broken ones), `make picture`, `make views`, `make bench`, `make spares` (the spare cells, between `eco` and `finish`), `make base-without-spares` (the eco stage's database filled without spares, the start of the base's frozen check), `make check-spares` and `make spare-cases` (the spare check and its failing cases). The metal-only trial's targets (`make trial`, `trial-layout`, `trial-gds` and `trial-signoff`) are not in this Makefile: its files lie in eco/retired/ and run at commit 0a9bdaf, on the ECO revision of the RTL before the repairs; they have not run on the repaired RTL. The flow runs at 12 threads, fixed in flow/flow.mk, because its results repeat exactly only at one thread count, and each stage writes its wall time and peak memory to STAGE.time beside its log. `make signoff SIGNOFF_FLAGS=--record` also writes every run's figures to runs/signoff.csv. `make eco-record-cases` shows the rounds' record reading two small cases and refusing seven broken ones.
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep flow results between checkouts. A stage reruns when the content of its inputs changes.

@@ -2,45 +2,45 @@
 
 `dapitan_frm` is a flat ASAP7 block that re-frames a PCIe 6 / CXL 256-byte flit link inside a four-port x4 long-reach cable retimer, one instance per port. It terminates the data link layer on the host hop (west edge) and on the cable hop (east edge), each with its own sequence space, ack/NAK and replay, so the cable's round trip never reaches the host's replay timer. Each direction has a receiver with a CRC-64 check, a 32-flit holding buffer (8 x fakeram7_128x64), a transmitter that rewrites the DLP bytes and updates the CRC incrementally, and a 64-flit replay buffer (4 x fakeram_256x128). Configuration and counters are reached over AHB-Lite on the fabric clock. The base revision closes at 925 ps, and an ECO revision at 890 ps follows by timing ECO on the base's routed database.
 
-![floorplan of run p13, the base with spare cells from the repaired RTL](runs/floorplan_p13.png)
+![floorplan of run p14, the base with spare cells from the repaired RTL](runs/floorplan_p14.png)
 
-The picture is drawn from run p13's final DEF (runs/p13_port_register_leaf.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
+The picture is drawn from run p14's final DEF (runs/p14_dllp_take.rst) by flow/floorplan_picture.py: the die, the 24 macros by unit, standard-cell density, the 48 spare-cell clusters, the pin groups on each edge and the reserved M7 stripes.
 
-The RTL at this commit carries seven repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number; and a transmitter takes its DLLP from the head of the DLLP queue in the cycle in which it pops it, so a DLLP that reaches the full queue as a flit starts drops only the oldest entry, which the flit then does not carry. Each has a bench test that passes now and failed before its repair, the first six on the RTL of commit 07442c0 and the last on that of commit fec8729 (doc/verification.rst). The base has been laid out again from this RTL, first as run p11, whose sign-off failed on clock slew alone, then from the clock tree stage as run p12, with a leaf buffer of its own for each SRAM clock pin, whose sign-off passed but whose own clock-tree check found `u_counters.irq_reg` 33.5 ps from the port registers' mean at SS, and again from the clock tree stage as run p13, in which that register has a leaf of its own. p13's whole sign-off run ends in SIGNOFF PASS at 925 ps and its own checks pass (below). The ECO revision at 890 ps is one round on p13, 136 cells swapped to SLVT, and its whole sign-off run ends in SIGNOFF PASS (below). The sizing and register-swap rounds that earlier bases needed were taken out of the chain, since round 1 alone closes 890 ps and the sizing round's held route did not settle on p13 (Open).
+The RTL at this commit carries seven repairs made after both revisions were laid out: a flit that is not stored now frees its holding-buffer slot when it is judged; a flit under way on a stalled transmit port across a restart finishes with its own beats and keeps its slot until read; a write whose data phase a fabric reset cuts lands with its own data or not at all; a transfer presented in a fabric reset ends with ERROR; a repeated NAK is taken NAK_WINDOW after the resend of the flit after it, whatever else the in-flight table does; a NAK in the boundary cycle of the replayed flit it names next leaves that flit's explicit sequence number; and a transmitter takes its DLLP from the head of the DLLP queue in the cycle in which it pops it, so a DLLP that reaches the full queue as a flit starts drops only the oldest entry, which the flit then does not carry. Each has a bench test that passes now and failed before its repair, the first six on the RTL of commit 07442c0 and the last on that of commit fec8729 (doc/verification.rst). The base has been laid out again from this RTL, first as run p11, whose sign-off failed on clock slew alone, then from the clock tree stage as run p12, with a leaf buffer of its own for each SRAM clock pin, whose sign-off passed but whose own clock-tree check found `u_counters.irq_reg` 33.5 ps from the port registers' mean at SS, and again from the clock tree stage as run p13, in which that register has a leaf of its own. After the seventh repair the base was laid out again from synthesis as run p14, by `make signoff` from an empty build folder with p13's layout scripts. p14's whole sign-off run ends in SIGNOFF PASS at 925 ps and its own checks pass (below). The ECO revision at 890 ps is one round on p14, 126 cells swapped to SLVT, and its whole sign-off run ends in SIGNOFF PASS (below). The sizing and register-swap rounds that earlier bases needed were taken out of the chain, since round 1 alone closes 890 ps and the sizing round's held route did not settle on p13 (Open).
 
 Release 1.0 is commit 84f48b0 (tag `release-1.0`). Both revisions are signed off there: `signoff run --release` ends in SIGNOFF PASS on the base at 925 ps and on the ECO revision at 890 ps, on a rebuild from a clean checkout by `make signoff` (runs/release_1.0.rst), and the tag still builds them. Release 1.1, which adds spare cells to both revisions and replaces the ECO route (below), is deferred behind the repairs; its spares stage and held route stay in the flow. Its base with spares was signed off at commit d4df88a (SIGNOFF PASS with `--release`, runs/release_1.1.rst) and its ECO revision with spares never was. The table gives release 1.0's signed-off figures and that base with spares beside them.
 
 ## Targets and results
 
-Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p13, the base laid out again from the clock tree stage by `make` with this commit's layout scripts (runs/p13_port_register_leaf.rst), from its whole `signoff` run with `--record` (recorded in runs/signoff.csv), and from the own checks on it (`make own-checks` and `make spare-cases`). Its ECO figures come from the revision's whole `signoff` run with `--record` on round 1's database (`make signoff-eco`, recorded as `dapitan_frm-eco`), from the round's own log and `scripts/check_eco_round.tcl`, and from `make eco-own-checks`; the round's record is runs/eco_round_records.rst.
+Release 1.0 column: the figures come from run p10, built by `make` with the layout scripts of commit 68169ff (record in runs/p10_full_run.rst), and from its whole `signoff` run, recorded in runs/signoff.csv, unless the row says otherwise. The ECO revision's figures come from its whole `signoff` run on round 3's database, recorded in runs/signoff.csv (`dapitan_frm-eco`); its rounds ran by `make eco-rounds` with the round scripts of commit 99ff9fa (runs/eco_rounds.rst). Every figure of the table was read again on release 1.0's rebuild (`make signoff` from a clean checkout of commit 561bc32 with an empty build folder, runs/release_1.0.rst): it rebuilt both revisions' databases byte for byte as signed off, and each figure agrees. The column of the base with spares (release 1.1) comes from the rebuild of the base from a clean checkout of commit d4df88a by `make signoff` (runs/release_1.1.rst): its `signoff run --release` and `--record` runs, recorded in runs/signoff.csv (`dapitan_frm`), and the own checks on it (`check-vt`, `check-spares`, `check-floorplan`, `scan-shift`, `reset-check`, and `check-clock-tree` with sign-off's parasitics); the frozen check against release 1.0's base confirms the outline, ports and pins. The column of the repaired RTL comes from run p14, the base laid out from synthesis by `make signoff` with this commit's RTL and layout scripts (runs/p14_dllp_take.rst), from its whole `signoff` run with `--record` at commit cb0724a's bench (recorded in runs/signoff.csv), and from the own checks on it (`make own-checks` and `make spare-cases`). Its ECO figures come from the revision's whole `signoff` run with `--record` on round 1's database (`make signoff-eco`, recorded as `dapitan_frm-eco`), from the round's own log and `scripts/check_eco_round.tcl`, and from `make eco-own-checks`; the round's record is runs/eco_round_records.rst.
 
-| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p13 (this commit) | from |
+| target | specification | release 1.0, measured | base with spares (1.1) | repaired RTL, run p14 (this commit) | from |
 |---|---|---|---|---|---|
-| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,275 synthesised by the flow (88,251 in sign-off's count); 98,377 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
+| cells | about 48,000 (sign-off ceiling 96,000) | 88,962 synthesised at `IN_FLIGHT_ENTRIES` = 48; 97,711 placed and routed without taps and fill | 88,962 synthesised; 98,719 placed and routed, of them 1,008 spares | 88,877 synthesised by the flow (88,853 in sign-off's count); 98,853 placed and routed, of them 1,008 spares | synthesis (7444575), `make check-vt` on p10 |
 | `IN_FLIGHT_ENTRIES` | 48 to 64 | 48 | 48 | 48 | specification, Sizes |
 | throughput (`bench_flit_interval_cycles`) | 8 cycles a flit or fewer | 8 cycles at every lane port | 8 cycles | 8 cycles | bench `workload`, sign-off of p10 |
 | forward latency (`bench_forward_latency_cycles`) | 20 cycles or fewer | 18 gap-free, 20 with lane-rate gaps | 18 gap-free, 20 with gaps | 18 gap-free, 19 with gaps | bench `workload`, sign-off of p10 |
-| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | +10.87 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.replay_write_data[411]_reg`), TNS 0; +145.8 ps at TT, +210.0 ps at FF; `shift` passes | sign-off of p10 |
-| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | +2.9 ps at SS, +5.3 ps at TT, +3.1 ps at FF, in both modes | sign-off of p10 |
-| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | base 20.6 ps at SS, 15.6 ps at TT, 12.7 ps at FF; ECO revision the same (sign-off: 38.9 ps at SS against its 46.25 ps, in both) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
-| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | sign-off of p10 |
-| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | 0.29% (283 of 98,377 cells) | `make check-vt` on p10 |
-| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 51.94% on the scan netlist (floorplan check); 54.54% placed with the spares | floorplan check on p10 |
+| setup WNS, SS with 5% OCV, 925 ps | 0 or better, no added margin | +15.6 ps at SS in `func` (`host_tx_ready` to `u_c2h_tx.tx_data[178]_reg`), TNS 0; +124.7 ps at TT, +174.1 ps at FF; `shift` passes | +13.85 ps at SS on the same path, TNS 0; +124.6 ps at TT, +173.7 ps at FF; `shift` passes | +13.11 ps at SS in `func` (`u_c2h_rx.last_due_reg/QN` to `u_c2h_rx.contribution[30]_reg/D`), TNS 0; +144.3 ps at TT, +201.3 ps at FF; `shift` passes | sign-off of p10 |
+| hold WNS, SS, TT and FF | 0 or better | +7.9 ps at SS, +7.4 ps at TT, +3.3 ps at FF, in both modes | +6.3 ps at SS (`cable_link_up` input), +7.5 ps at TT, +3.3 ps at FF, in both modes | +8.2 ps at SS, +10.4 ps at TT, +4.1 ps at FF, in both modes | sign-off of p10 |
+| port registers within 30 ps of their mean | at every corner | base 21.2 ps at SS, 21.0 ps at TT, 21.3 ps at FF; ECO revision 21.7, 21.4 and 21.7 ps (sign-off on p10: 32.1 ps at SS against its 46.25 ps) | 21.2, 21.0, 21.3 ps (sign-off: 32.2 ps at SS) | base 22.2 ps at SS, 17.1 ps at TT, 14.1 ps at FF; ECO revision the same (sign-off: 26.3 ps at SS against its 46.25 ps, in both) | `make check-clock-tree` and `make eco-check-clock-tree` on this rebuild, with sign-off's SPEF |
+| static IR drop per rail | 3% | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV), both at holding-buffer stacks, with the bump lattice centred on the die | VDD 1.62% (11.3 mV), VSS 1.76% (12.3 mV) | VDD 1.61% (11.3 mV), VSS 1.76% (12.3 mV) | sign-off of p10 |
+| SLVT share | at most 25% (the base's own budget 12%) | 0.52% (505 of 97,711 cells) | 0.51% (505 of 98,719) | 0.51% (509 of 98,853 cells) | `make check-vt` on p10 |
+| utilisation | 52% | 51.98% placed | 51.98% on the scan netlist (floorplan check); 54.52% placed with the spares, against 54.29% without | 52.00% on the scan netlist (floorplan check); 54.58% placed with the spares | floorplan check on p10 |
 | outline | 1.5 times as tall as wide, fixed at RTL freeze | die 196.02 x 293.76 um (57,582.8 um2), aspect 1.499 | unchanged (frozen check) | unchanged | sign-off goal `die_area_um2`, floorplan check |
 | bench, gate-level simulation | every run passes | 16 of 16 bench runs; the synthesised and final netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | 16 of 16 bench runs; both netlists pass from every start | sign-off of p10 |
-| coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | 100% lines (702) and 100% branches (339) | sign-off of p10 |
+| coverage | 90% lines and branches | 100% lines (673) and 100% branches (323) | 100% lines and branches | 100% lines (706) and 100% branches (337) | sign-off of p10 |
 | mutants | 85% of all, 70% of the control set | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | sign-off of p10 |
 | equivalence and registers against the RTL | proven, every register matches | final netlist equal to synthesis (12,434 registers); 12,232 of 12,441 registers proved against the RTL, 209 by 64 random runs of 20,000 cycles, no difference | 12,434 registers equal to synthesis; 12,232 of 12,441 proved against the RTL, 209 by random runs, no difference | 12,429 registers equal to synthesis; 12,242 of 12,436 proved against the RTL, the rest by random runs, no difference | sign-off of p10 |
-| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | no pin over, worst data slew 286.7 ps; clock slew at most 26.9 ps at TT (60 ps allowed); every port that switches has a buffer | sign-off of p10 |
-| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (102,391 markers in 17 rules not judged); LVS clean; 0 in 98,906 nets | sign-off of p10 |
+| slew, capacitance, port buffers | within Liberty and SDC limits | no pin over, worst slew 319.8 ps against 320 ps; every port that switches has a buffer | no pin over, worst slew 319.7 ps | no pin over, worst data slew 279.0 ps; clock slew at most 34.5 ps at TT (60 ps allowed); every port that switches has a buffer | sign-off of p10 |
+| DRC, LVS, routing | no class beyond a stock block's, clean, clean | DRC clean on 120 of 600 windows (102,590 markers in 17 rules that stock blocks break too are not judged); LVS clean; 0 opens, shorts or rule violations in 99,198 nets | DRC clean on 120 of 600 windows (103,206 markers in 18 rules not judged); LVS clean; 0 in 99,246 nets | DRC clean on 120 of 600 windows (101,694 markers in 18 rules not judged); LVS clean; 0 in 99,400 signal nets | sign-off of p10 |
 | power on the workload, TT | (reported) | 185.2 mW, with the macro power counted as under Open | 185.3 mW | 185.6 mW | sign-off of p10 |
 | scan chains | 15 core, 1 fabric, each in one domain, every chain shifts | 15 x 824 or 825 and 1 x 73 flops, every chain shifts in simulation | the same 16 chains, spares on none; every chain shifts | 15 x 823 or 824 and 1 x 74 flops, every chain shifts in simulation | stitch stage, `make scan-shift` on p10 |
-| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | +0.83 ps at SS in `func` (`_160934_/QN` to `u_c2h_tx.entry_1[471]_reg`), TNS 0; +128.1 ps at TT, +189.0 ps at FF; `shift` passes (-20.45 ps on the base before the round, the round's own) | sign-off of round 3 |
-| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | +2.9, +5.3, +3.1 ps, in both modes | sign-off of round 3 |
-| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | one round: 136 swapped to SLVT (0.14%), nothing added, resized, moved or rewired (of at most 2,952 and 5 um); check PASS | `scripts/check_eco_round.tcl`, PASS on each round |
-| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | sign-off of round 3 |
-| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | 0.43% (419 of 98,377) | `make eco-check-vt` |
-| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | 190.8 mW | sign-off of round 3 |
+| ECO revision, setup WNS, 890 ps | 0 or better, at most 3% of instances and 5 um a round | +4.1 ps at SS in `func` (`cable_tx_ready` to `u_h2c_tx.tx_data[27]_reg`), TNS 0; +122.6 ps at TT, +163.4 ps at FF; `shift` passes (-11.97 ps on the base before any round) | not rebuilt with spares yet (Open) | +0.65 ps at SS in `func` (`u_h2c_rx.last_due_reg/QN` to `u_h2c_rx.contribution[14]_reg/D`), TNS 0; +123.3 ps at TT, +180.3 ps at FF; `shift` passes (-21.89 ps on the base before the round, the round's own) | sign-off of round 3 |
+| ECO revision, hold WNS at SS, TT, FF | 0 or better | +8.8, +8.4, +2.6 ps, in both modes | not rebuilt with spares yet (Open) | +8.2, +10.4, +4.1 ps, in both modes | sign-off of round 3 |
+| ECO revision, instances touched a round | at most 2,932 (3% of 97,735), no move over 5 um | round 1: 164 swapped (0.17%); round 2: 3 resized, 2 rewired (0.005%); round 3: 2 swapped, 1 hold cell added, 1 rewired (0.004%); nothing moved | not rebuilt with spares yet (Open) | one round: 126 swapped to SLVT (0.13%), nothing added, resized, moved or rewired (of at most 2,966 and 5 um); check PASS | `scripts/check_eco_round.tcl`, PASS on each round |
+| ECO revision, static IR drop per rail | 3% | VDD 1.66% (11.6 mV), VSS 1.81% (12.6 mV) | not rebuilt with spares yet (Open) | VDD 1.65% (11.6 mV), VSS 1.81% (12.7 mV) | sign-off of round 3 |
+| ECO revision, SLVT share | at most 25% | 0.68% (669 of 97,712) | not rebuilt with spares yet (Open) | 0.64% (635 of 98,853) | `make eco-check-vt` |
+| ECO revision, power on the workload at 890 ps, TT | (reported) | 190.5 mW, with the macro power counted as under Open | not rebuilt with spares yet (Open) | 190.7 mW | sign-off of round 3 |
 | ECO revision, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | not rebuilt with spares yet (Open) | SIGNOFF PASS (29 passed, none open): frozen ports, pins, pin order, outline, clock tree and logic; equivalence with the synthesis netlist; DRC on 120 of 600 windows, LVS and routing clean | sign-off of round 3 |
 
 ## Spare cells and the held route (release 1.1, deferred)
@@ -54,7 +54,7 @@ Release 1.0 column: the figures come from run p10, built by `make` with the layo
 
 ## Status
 
-At this commit the RTL carries the six repairs above, the base is laid out again from it (run p13) and signed off, and the ECO revision at 890 ps, one round of threshold swaps on p13, is signed off too. Release 1.1, which adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change, is deferred behind the repairs; its parts stay in the flow. What ran for it, on the RTL before the repairs:
+At this commit the RTL carries the seven repairs above, the base is laid out again from it (run p14) and signed off, and the ECO revision at 890 ps, one round of threshold swaps on p14, is signed off too. Release 1.1, which adds 1,008 spare cells to both revisions for metal-only fixes, replaces the ECO rounds' detailed route with a held route that routes only the edit's nets, and adds a metal-only ECO flow tried on one change, is deferred behind the repairs; its parts stay in the flow. What ran for it, on the RTL before the repairs:
 
 * The held route (`route_held` in flow/eco_route.tcl, scratch session flow/held_route.tcl) routed release 1.0's round 3 edit in 63 s at 6.8 GB, where the whole-die route took 33.6 minutes and 43.9 GB, and no net but the round's two changed (98 before; runs/eco_held_route.rst). It now checks its new wires against the held ones with the router's own checker, in 20 um tiles (5.5 GB where one large box took 26.5 GB), and works round each marker in further passes (see Open).
 * The `spares` stage put the spare-cell plan (dapitan_frm specification, Spare cells) into the base by `make gds` with no existing cell moved, and the spare check passes on it (runs/spares_stage.rst). The base with spares is signed off: rebuilt from a clean checkout of commit d4df88a with an empty build folder, its `signoff run --release` ends in SIGNOFF PASS (30 checks passed, lock and the frozen check against release 1.0's base among them, none open), its `--record` run is in runs/signoff.csv, and its own checks pass, the spare check and its failing cases included (runs/release_1.1.rst). Its first sign-off, with a held route that did not yet check its wires, had failed on routing (23 markers) and DRC (7) beside the spares.
@@ -90,7 +90,8 @@ Closed:
 * Run p12, the base that p13 replaced (runs/p12_sram_clock_leaves.rst). p11's sign-off failed on clock slew alone (75.4 ps against 60 ps at TT), because two SRAM clock pins shared a BUFx8 register leaf. The clock tree stage now gives each SRAM clock pin a BUFx4 leaf buffer of its own, fed from the net above the nearest register leaf. p12's worst clock slew in sign-off is 27.2 ps at TT. Its first whole `--record` run passed every check but one: clock slew now passed, and sign-off asked for signoff/pending's slew row to be removed. The row is gone, and the whole run with `--record` on the same database then ended in SIGNOFF PASS (29 passed, none open; runs/signoff.csv); a first repeat had been killed by the kernel for want of memory. The own checks on p12 pass: floorplan, SLVT share, the spare check and its failing cases, and scan-shift simulation of all 16 chains. The spare check had counted a clock-inverter dummy load of the tree as a non-register sink, and now follows the spares stage's rule; a new failing case keeps a driven clock inverter on a spare flop's leaf a failure.
 * The base of the repaired RTL at 925 ps, run p13 (runs/p13_port_register_leaf.rst). On p12 the own clock-tree check, on sign-off's parasitics, failed at SS (+33.5 ps) and TT (+30.4 ps) on `u_counters.irq_reg`, which drives `irq` from the north gap among leaves that all arrive about 33 ps after the port mean; the clock tree stage had left it at +43.2 ps on its estimates because no closer leaf lay within 25 um. The stage now gives such a port register a BUFx4 leaf of its own, fed from the net of its branch that brings it nearest the mean (from `clknet_3_5_0`, -10.7 ps on estimates), and the spares stage never joins that leaf. p13 was laid out from the clock tree stage: its whole `--record` sign-off run ends in SIGNOFF PASS (29 passed, none open; setup +10.87 ps at SS, hold +2.9 ps at SS and +3.1 ps at FF, sign-off's port skew 38.9 ps), and `make own-checks` and `make spare-cases` pass on it, the clock-tree check at 20.6, 15.6 and 12.7 ps at SS, TT and FF. Its hand-off views were written by a clean `make base-views`.
 * The ECO revision of the repaired RTL at 890 ps, one round on p13 (runs/p13_port_register_leaf.rst, ECO revision at 890 ps): round 1 swapped 136 cells to SLVT and took setup from -20.45 to +0.83 ps on its own extraction (check PASS, 136 of at most 2,952 instances, nothing moved). Its whole sign-off as a round before the last and the revision's own `make signoff-eco` run with `--record` both end in SIGNOFF PASS (29 passed, none open), with equivalence to the synthesis netlist, the RTL comparison and the frozen check against the base passing. runs/eco_round_records.rst, generated by `make eco-round-records`, gives the round's figures beside its equivalence and sign-off results. `make eco-own-checks` passes (port registers within 20.6 ps of their mean), and `make eco-views` wrote the revision's hand-off views.
-* `signoff run --release` on both revisions of the repaired RTL, in this working copy on the p13 build, with the figures of this commit's runs/signoff.csv: SIGNOFF PASS on the base (30 passed) and on the ECO revision (30 passed), the record check among them, none open.
+* `signoff run --release` on both revisions of the repaired RTL, in this working copy on the p13 build, with the figures that runs/signoff.csv then held: SIGNOFF PASS on the base (30 passed) and on the ECO revision (30 passed), the record check among them, none open.
+* The seventh repair, and run p14 (runs/p14_dllp_take.rst). A transmitter took the head of its DLLP queue into the flit at the edge that loads beat 0 and popped it one edge later, so a DLLP that reached the full queue at that edge dropped the head that the flit carried, counted it, and the late pop removed the next entry unsent. The transmitter now takes the head in the cycle after the start and pops it at the end of that cycle (specification, DLLP forwarding; interface document, Requests that meet). The `credits` run's queue trials, at 16 release phases on each direction, fail on the RTL of commit fec8729 and pass now. p14 is every stage from synthesis by `make signoff` from an empty build folder, 3 h 55 min to the base's GDS. Its whole `--record` sign-off run ends in SIGNOFF PASS (29 passed, none open; setup +13.11 ps at SS, hold +4.1 ps at FF), and `make own-checks` and `make spare-cases` pass on it. The ECO revision is one round of 126 SLVT swaps (-21.89 to +0.65 ps at 890 ps, check PASS), and its whole `--record` sign-off run ends in SIGNOFF PASS (29 passed), with `make eco-own-checks` passing. The first pair of these runs failed on gate-level simulation alone, from a power-up state that had an ERROR response under way in the first fabric reset, which the bench's reset watch did not allow and the interface document does. The watch was corrected at commit cb0724a, and the pair was run again on the same databases. The hand-off views of both revisions were written by `make views`.
 * The bench's `model` run sends, on each hop, beat 7 of a flit that a restart cut after beat 6 as the first beat of the next session, and fails unless the beat is discarded without a count (interface document, Lane ports; verification document, Protocol model cases). It fails on a copy of the RTL whose receivers keep their last-beat flag through reset and restart, which passed every other run. `make function` at this commit passes with it: 16 of 16 bench items, 100% of 702 lines and 339 branches, 30 of 30 and 20 of 20 mutants, and the same bench figures as in the table.
 
 Open:
@@ -101,7 +102,9 @@ Open:
 * Release 1.1 is deferred and not complete. On the RTL before the repairs its ECO revision with spares was never rebuilt: round 2 left 22 nets for the held route in a crowded spot (x = 140 to 175 um, y = 164 to 203 um) through which three nets of 40 pins or more run, and no rule tried settled there. On p11, round 2's 40 nets settled in five passes with the held route of this commit. The held route at this commit routes again the smaller side of each marker and keeps the other side and the regular nets round the marker as free nets, which the router may repair, in a window that doubles each pass, and holds a net once the router has repaired it; on round 2's database from the clean rebuild of d4df88a its markers went 34, 16, 3, 2 and then 10 at pass 5, and the run was stopped there. Nine rules were tried, each from the same first pass (runs/eco_held_route.rst, Repair round each marker). Not tried yet: freeing every regular net within a few micrometres of the edited cells from the first pass, and an edit in round 2 that leaves the large nets' pins where they are.
 * The held route changed at this commit (commits bc357f7 to f5eb790), and the spares stage uses it, so `make` at this commit rebuilds the base's spares stage: the column above is the base built at commit d4df88a. The base that this commit builds was rebuilt in this working copy on that clean rebuild's build folder and is signed off too: `signoff run --release` ends in SIGNOFF PASS (30 passed, lock, frozen, routing, drc and record among them), setup +15.53 ps at SS, hold +3.31 ps at FF (runs/release_1.1.rst, Base rebuilt with the repairing held route). Its `--record` run, own checks and views were not run; runs/signoff.csv holds the d4df88a build's figures, with which the release run's record check agrees.
 * Not run on the ECO revision with spares since: its whole sign-off with `--record` and `--release`, its own checks, `make eco-rerouted`, and the metal-only trial with its sign-off (the trial's earlier sign-off failed only on the ECO revision's routing and DRC markers; runs/trial_metal_eco.rst). The base's hand-off views with spares are rebuilt (runs/release_1.1.rst); the ECO revision's are not. signoff/pending is empty: the ECO revision's routing and drc rows left it ahead of a sign-off run that did not happen.
-* `make signoff` has not run from a clean checkout at these scripts. The stage times of p13 and its stages before the clock tree (from p11's build) add up to 2 h 44 min to the base's GDS, with the spares stage at 49 minutes and the detailed route at 48; the ECO round takes 8 minutes and each whole sign-off run about 37, two at a time, so the whole run should take about four hours, which no clean run has confirmed yet.
+* `make signoff` has not run from a clean checkout at these scripts. p14 ran it from an empty build folder in this working copy: 3 h 55 min to the base's GDS (the spares stage 82 minutes, the detailed route 51), the ECO round 11.5 minutes, and each whole sign-off run about 44 minutes, two at a time. Its first sign-off pair failed on the bench's reset watch, so the pair that passed was started by hand with `make -j 2 signoff-base signoff-eco`, followed by `make eco-round-records`, `make views`, the own checks and `make spare-cases`, rather than in one `make signoff`.
+* `signoff run --release` has not run on p14's revisions.
+* By reading the RTL: when a flit starts at the edge at which a hold-back period is forced to end, the flit carries the held ack, yet its `tx_dlp_taken` in the next cycle clears `release_pending` in `frm_hop`. A new hold-back period can then start before a flit has carried the released ack. `ack_wire` keeps the released value, so the next flit still carries it and no ack is lost, but that flit's ack is the value at the forced release rather than the latest. No test aims at this meeting.
 * The d4df88a base's sign-off setup slack at SS (+13.85 ps) is 1.7 ps below the spares stage's own figure (+15.59 ps) on the same path, and hold at SS 1.7 ps below the earlier run's; the cause was not traced. The base built at f5eb790 reads +15.53 ps and +7.94 ps in sign-off.
 * Nothing else is open in sign-off for release 1.0's two revisions.
 * The ECO configuration names `+period_ns=0.890` ahead of the plusargs that sign-off appends from design.json's first clock (the base's 0.925 ns), and the bench takes the first value, so power runs at the revision's own period. Sign-off's power check confirms that the workload ran `core_clk` at 0.89 ns. This rests on the bench's choice of the first match.

@@ -217,8 +217,8 @@ Own checks
 
 On the base, ``make own-checks``: the floorplan check (utilisation 52.00% on the scan netlist, aspect 1.4986,
 24 macros, 521, 521, 104 and 36 pins on the west, east, north and south edges, 17 M7 stripes), ``check-vt``
-(509 SLVT cells, 0.51%), ``check-clock-tree`` on sign-off's parasitics, ``scan-shift`` and ``reset-check``.
-The clock-tree check reads:
+(509 SLVT cells, 0.51%), ``check-clock-tree`` on sign-off's parasitics, ``scan-shift`` (16 chains), ``check-spares`` and ``reset-check``, all passing,
+and ``make spare-cases`` passes after them. The clock-tree check reads:
 
 .. code-block:: text
 

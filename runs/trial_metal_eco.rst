@@ -3,8 +3,10 @@ Metal-only ECO trial: the ID revision one up
 
 The trial takes the ECO revision with spare cells at 890 ps (runs/eco_rounds_spares.rst) and changes the
 ``ID`` register's revision field from 0x4446_0100 to 0x4446_0101 in metal only, as a late fix would be made.
-It ran by ``make trial trial-layout trial-layout-proof trial-gds trial-signoff`` (eco/trial.mk) at the scripts
-of this commit. It is not a released revision, and ``make signoff`` does not build it.
+It ran by ``make trial trial-layout trial-layout-proof trial-gds trial-signoff`` (eco/trial.mk) at commit
+0a9bdaf. It is not a released revision, and ``make signoff`` does not build it. Its files now lie in
+eco/retired/ (trial.mk, trial/ and dapitan_frm_trial.toml), outside the build and CI, and run at that commit
+under the paths named below.
 
 Patches and registers
 ---------------------
